@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by reviewers who had only the
+requirements and the plan and worked concrete cases through it. A second review of the
+plan added cases 16 to 19. Each row gives the failing case, its severity, the fix or
+the reason for none, and the test or run that covers it. Bench runs are named by their
+``+test=`` argument (see the testbench's README); runs of the flow have a record in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A one-cycle core event (frame-start load, marker error) falls between two
+       ``reg_clk`` edges half the time, and a two-cycle command from the register port
+       runs twice.
+     - serious
+     - All datapath state (active set, sticky errors, frame count, table engine) is in
+       the ``clk`` domain. The register port reads levels and sends each command as a
+       toggle that the core acknowledges, so it acts once.
+     - Bench ``errors`` and ``commit`` (events on both phases), ``table`` (a command
+       executes once)
+   * - 2
+     - The SoC may release reset on the other 400 MHz edge, so its AXI clock and
+       ``reg_clk`` are 1.25 ns apart while timing analysis passes.
+     - serious
+     - Output ``reg_clk_phase`` (the divider's enable register); the SoC gates its AXI
+       clock with it (Integration notes).
+     - Bench ``reset`` checks ``reg_clk_phase`` from reset on; the port is timed in
+       sign-off
+   * - 3
+     - Padding before the flush made the last two rows leave 57 cycles beyond two
+       lines, against a 40-cycle budget.
+     - serious
+     - Flush rows start one measured line period apart, and padding follows them.
+     - Bench ``workload`` measures ``latency_excess_cycles`` on every row, the last
+       two included
+   * - 4
+     - A write of the first column just after the next stripe's frame start shades
+       that stripe at the wrong columns, with nothing to show it.
+     - serious
+     - Staged set, commit, committed set taken whole at the frame start,
+       ``COMMIT_PENDING`` and ``FRAME_COUNT``.
+     - Bench ``commit``
+   * - 5
+     - Stages sized at 900 ps leave -7 to -75 ps once clock-to-output, skew and derates
+       are counted.
+     - serious
+     - Budget re-derived (about 940 ps of logic); stages sized at 750 ps, 650 ps into
+       an SRAM; placed WNS within 5% of the period, at or above zero before detailed
+       routing.
+     - Run record of placed timing at the slow corner
+   * - 6
+     - A hand-built trunk with many clock gates reached 84 ps of skew, and insertion to
+       the east is 300 to 340 ps against 350.
+     - serious
+     - The tree builder builds the whole tree with designed settings; compact die;
+       insertion budget per tree level.
+     - Run record of the clock tree, and the project's clock script at every corner
+   * - 7
+     - A tree within 80 ps of skew can still put west input registers 66 ps before the
+       mean, failing the port-register window; reset flops fed from ``rst_n`` are port
+       registers.
+     - serious
+     - Port registers within 30 ps of the mean at every corner; ``rst_n`` registered
+       once at its pin.
+     - The project's clock script and sign-off's ``clocks`` check
+   * - 8
+     - The last 16 sensor columns need point 512; a first column plus width over 8,192
+       wraps.
+     - minor
+     - Point ``k``\+1 clamped to 511; such a geometry refused with SLVERR at commit.
+     - Bench ``edges`` (case ``wide``), ``commit`` (refused geometry)
+   * - 9
+     - The SRAM clock pins could be read as hanging on ``reg_clk``.
+     - minor
+     - SRAM clock pins are sinks of the ``clk`` tree.
+     - Clock tree report
+   * - 10
+     - A table access in the cycle after the frame's last beat collides with that
+       beat's table read.
+     - minor
+     - A frame is active until its last beat leaves the table stage; padding and flush
+       beats never read the tables.
+     - Bench ``table`` (commands in each cycle around the last beat)
+   * - 11
+     - The kit's macro models OR a write into the old word.
+     - minor
+     - The project's own models replace the word and serve in its simulations and in
+       sign-off.
+     - Bench ``table`` (every point overwritten) and every frame run (every line
+       buffer rewritten each frame)
+   * - 12
+     - Nothing promises a gap between stripes; a frame start during the flush had two
+       outcomes.
+     - minor
+     - The gap is a DMA requirement (Integration notes); input during the flush is
+       dropped with ``FLUSH_INPUT`` until the first frame start after it.
+     - Bench ``errors``
+   * - 13
+     - ``scan_out`` had no functional budget, and shift mode constrained the AXI ports
+       against a clock it does not create.
+     - minor
+     - ``scan_out`` 600 ps in ``func``; AXI ports against ``clk`` in ``shift``; the
+       flow's constraints leave ``scan_en`` free.
+     - ``signoff run --early`` in both modes, in CI
+   * - 14
+     - An AXI handshake on the reset's first edge is forgotten; a master that is not
+       reset waits forever.
+     - minor
+     - The AXI master is reset with the block (Integration notes).
+     - Bench ``reset`` (reset in each cycle of a read and a write)
+   * - 15
+     - The unit estimates sum to about 41,000 cells at 13 candidates; the tables leave
+       only 12 to 25 um beneath them.
+     - minor
+     - Estimates replaced by the first synthesis; size corrected, not padded; register
+       block under the tables.
+     - Run record of the first synthesis
+   * - 16
+     - Out of reset, the register port and an AXI master released by ``rst_n`` saw
+       ``reg_clk`` edges 1.25 ns apart, so the first AXI input could be captured after
+       one core cycle.
+     - serious
+     - The divider closes the gate in the first cycle after the reset ends, so the
+       edges out of reset are ``e1``, ``e3``, ``e5``: always 2.5 ns apart, whichever way
+       the master is reset.
+     - Bench ``reset`` (``reg_clk_phase`` low in the cycle ending at ``e2``, an access
+       from ``e1`` on)
+   * - 17
+     - Staged writes after a commit could change the set that the next frame takes.
+     - serious
+     - A commit copies the staged set into a committed set in the core domain; the
+       frame start takes that copy. A commit in the cycle of a frame start stays
+       pending for the next frame.
+     - Bench ``commit`` (staged writes after a commit)
+   * - 18
+     - A truncated frame (early end of frame) kept the frame active for ever, so every
+       table access was refused.
+     - serious
+     - A marker error, or clearing ``ENABLE``, abandons the frame, which then stops
+       being active.
+     - Bench ``errors`` (early end of frame, then a table access; ``ENABLE`` cleared
+       mid-frame)
+   * - 19
+     - A gap inside a line let the search deliver results in cycles while words are
+       written by beats, so flags landed in the wrong words.
+     - serious
+     - The whole datapath advances only on beats, so every alignment is in beats and a
+       gap holds every stage.
+     - Bench ``gaps`` and ``frames`` (gaps inside lines, every output compared)

@@ -1,0 +1,39 @@
+# Cottbus-DPR sign-off configuration
+
+include = "signoff/cottbus_dpr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/cottbus_dpr.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+# functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/cottbus_dpr_func.sdc"]
+
+# scan shift
+[[mode]]
+name = "shift"
+sdc = ["constraints/cottbus_dpr_shift.sdc"]
+
+# line buffers, with the project's model in which a write replaces the word
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# shading tables
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
