@@ -10,26 +10,60 @@
     "rtl/dpr_stream_control.sv",
     "rtl/dpr_shading.sv",
     "rtl/dpr_line_buffer.sv",
+    "rtl/dpr_argmin_select.sv",
+    "rtl/dpr_argmin.sv",
     "rtl/dpr_disparity.sv",
+    "rtl/dpr_reciprocal_table.sv",
+    "rtl/dpr_guided_filter.sv",
     "rtl/dpr_reconstruction.sv",
     "rtl/cottbus_dpr.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "cottbus_dpr_tb",
-    "files": ["tb/cottbus_dpr_tb.sv"],
+    "files": [
+      "tb/cottbus_dpr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/dpr_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/cottbus_dpr_func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/cottbus_dpr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -34,6 +34,10 @@ package dpr_pkg;
   // beats from an input pair to the beat that carries its output two rows later
   localparam int SEARCH_DELAY = MAX_DISPARITY + 12;
 
+  // output register stage (L+3) and the padding that brings a row's last output there
+  localparam int OUTPUT_STAGE = 10;
+  localparam int PAD_BEATS = SEARCH_DELAY + OUTPUT_STAGE - 2;
+
   // line-buffer word fields
   localparam int WORD_BITS = 64;
   localparam int DISPARITY_LSB = 52;
