@@ -149,12 +149,13 @@ row. A line period is the number of cycles from the first beat of one row to the
 first beat of the next.
 
 Gaps in the input delay the output by the same number of cycles: the block holds its
-pipeline while no beat arrives, except in the cycles right after the last beat of a
-row, in which it completes that row's pipeline on its own (up to ``LATENCY_EXCESS``
-cycles). So a row's output is always complete within ``LATENCY_EXCESS`` cycles after
-the end of the row two below it, however long the gap before the next row is. At one
-beat per cycle in, the output also carries one beat per cycle, which is two pixels per
-cycle.
+pipeline while no beat arrives. The exception is the gap after the last beat of a row.
+In its first cycles, up to ``NUM_DISPARITIES``/2 + 20 of them (26 in this design), the
+block sends padding
+beats through the pipeline, so the output row that the finished row completes leaves
+on its own. If the next row starts earlier, its beats take over from the padding, and
+a gap inside that row holds the pipeline again. At one beat per cycle in, the output
+also carries one beat per cycle, which is two pixels per cycle.
 
 Frame flush
 ~~~~~~~~~~~
@@ -165,16 +166,18 @@ and ``HEIGHT``-1. The first internal row starts one measured line period after t
 first beat of the last input row, and the second one line period after the first.
 The measured line period is the number of cycles from the first beat of row
 ``HEIGHT``-2 to the first beat of row ``HEIGHT``-1, and saturates at 65,535 cycles.
-Internal rows run at one beat per cycle. The flush ends with the output beat that
-carries ``pix_out_eof``.
+Internal rows run at one beat per cycle. If the last input row ends more than one
+measured line period after its first beat, the first internal row starts in the cycle
+after the ``pix_in_eof`` beat. The flush ends with the output beat that carries
+``pix_out_eof``. Clearing ``ENABLE`` during the flush does not stop it.
 
 The next ``pix_in_sof`` is accepted from the cycle after ``pix_out_eof``. Any beat
 that arrives from the cycle after the ``pix_in_eof`` beat up to and including the
 ``pix_out_eof`` cycle is dropped and sets the sticky error ``FLUSH_INPUT``. The input
 is then ignored until a beat with ``pix_in_sof`` arrives after the flush has ended.
-For a DMA that sends lines on consecutive cycles, the gap between the ``pix_in_eof``
-beat and the next ``pix_in_sof`` must be at least two line periods plus
-``LATENCY_EXCESS``.
+For a DMA that sends lines on consecutive cycles, the next ``pix_in_sof`` must come at
+least two line periods plus ``LATENCY_EXCESS`` + 1 cycles after the ``pix_in_eof``
+beat.
 
 Enable and frame start
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -187,7 +190,7 @@ during a frame abandons it (see `Abandoned frames`_) without an error.
 Errors
 ~~~~~~
 
-The sticky bits of the ``ERROR`` register record the following events. Each is set in
+The sticky bits of the ``ERROR`` register record the following events while ``ENABLE`` is 1. Each is set in
 the cycle of the event and stays set until software clears it.
 
 .. list-table::
@@ -208,8 +211,11 @@ the cycle of the event and stays set until software clears it.
      - A beat during the frame flush, ``pix_in_sof`` included
 
 A marker error abandons the frame. A beat with ``pix_in_sof`` during a frame sets
-``MARKER``, abandons the frame and starts a new one with that beat. A beat without
-``pix_in_sof`` outside a frame is ignored.
+``MARKER``, abandons the frame and starts a new one with that beat. A beat with
+``pix_in_sof`` that also carries ``pix_in_eol`` or ``pix_in_eof`` starts a frame (it
+counts in ``FRAME_COUNT`` and takes the committed set) and abandons it at once with
+``MARKER``. A beat without ``pix_in_sof`` outside a frame is ignored. While ``ENABLE``
+is 0 no error is set.
 
 Abandoned frames
 ~~~~~~~~~~~~~~~~
@@ -361,10 +367,12 @@ Registers
 
 Read-only and unused bits read as 0. Staged registers read back the staged value.
 
-``STATUS.FRAME_ACTIVE`` is 1 from the cycle after a frame starts until its last
-beat has left the table stage, or until the frame is abandoned and its last beat has
-left that stage. ``STATUS.FLUSH_ACTIVE`` is 1 from the cycle after the
-``pix_in_eof`` beat until the cycle after ``pix_out_eof``.
+``STATUS.FRAME_ACTIVE`` rises within two cycles after a frame's first beat is on the
+pins, and falls once the frame's last beat has left the table stage, or once the frame
+is abandoned and its last beat has left that stage. ``STATUS.FLUSH_ACTIVE`` rises
+within two cycles after the ``pix_in_eof`` beat is on the pins and falls in the cycle
+after ``pix_out_eof``. A read of ``STATUS`` takes a few ``reg_clk`` cycles, so software
+sees both with that delay.
 
 Staging and commit
 ~~~~~~~~~~~~~~~~~~
@@ -409,8 +417,9 @@ into point ``TABLE_POINT``. Writing it with ``READ`` set loads the point into
 completed, so a read of ``TABLE_DATA`` after it returns the point. Both bits set
 returns SLVERR and does nothing; neither set does nothing and returns OKAY.
 
-A table command while ``STATUS.FRAME_ACTIVE`` is 1 returns SLVERR and changes neither
-the table nor ``TABLE_DATA``. It is executed once, whatever the phase of ``reg_clk``.
+A table command while ``STATUS.FRAME_ACTIVE`` is 1, or one that meets a frame start
+in the same ``clk`` cycle, returns SLVERR and changes neither the table nor
+``TABLE_DATA``. It is executed once, whatever the phase of ``reg_clk``.
 Padding and flush beats never read the table, so table access during a frame flush
 succeeds. The table contents are undefined after power-up and kept through reset.
 
