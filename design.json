@@ -34,6 +34,7 @@
   "bench": {
     "top": "cottbus_dpr_tb",
     "files": [
+      "tb/dpr_tb_pkg.sv",
       "tb/cottbus_dpr_tb.sv"
     ],
     "inc": [],
@@ -41,8 +42,18 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=frames",
+      "+test=registers",
+      "+test=table",
+      "+test=commit",
+      "+test=edges",
+      "+test=errors",
+      "+test=reset",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
