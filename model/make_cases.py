@@ -339,14 +339,12 @@ SEEDS = {name: 7100 + 17 * index for index, name in enumerate(CASES)}
 def clear_folder(folder):
     if not folder.exists():
         return
-    entries = sorted(folder.iterdir())
-    foreign = [entry for entry in entries
-               if not (entry.name == "README.txt" and entry.is_file())
-               and not (entry.is_dir() and (entry / "config.hex").is_file())]
-    if foreign:
-        raise SystemExit(f"{folder} holds more than test cases, not clearing it: "
-                         + ", ".join(entry.name for entry in foreign))
-    for entry in entries:
+    for entry in sorted(folder.iterdir()):
+        generated = (entry.name == "README.txt" and entry.is_file()) \
+            or (entry.is_dir() and (entry / "config.hex").is_file())
+        if not generated:
+            print(f"keeping {entry}, which is not a generated case")
+            continue
         print(f"removing {entry}")
         if entry.is_dir():
             shutil.rmtree(entry)

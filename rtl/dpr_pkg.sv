@@ -3,7 +3,7 @@
 package dpr_pkg;
 
   // disparity candidates (odd, 9 to 17)
-  localparam int NUM_DISPARITIES = 13;
+  localparam int NUM_DISPARITIES = 17;
   localparam int MAX_DISPARITY = (NUM_DISPARITIES - 1) / 2;
 
   // stripe limits

@@ -125,6 +125,7 @@ package dpr_tb_pkg;
   bit monitor_armed;
   int expected_frames [$];
   int monitor_frame;
+  int pending_abandoned = -1;
   int frame_serial;
   int sof_driven_frame;
 
@@ -746,6 +747,11 @@ package dpr_tb_pkg;
             fail($sformatf("output frame %0d cut short after %0d beats by a new pix_out_sof",
                            monitor_frame, record_out_count[index]));
         end
+        // an abandoned frame may still start its output within the allowed cycles
+        if (expected_frames.size() == 0 && pending_abandoned >= 0
+            && cycle <= record_allowed[pending_abandoned % RECORDS]
+            && record_out_count[pending_abandoned % RECORDS] == 0)
+          expected_frames.push_back(pending_abandoned);
         if (expected_frames.size() == 0) begin
           fail("pix_out_sof with no input frame started");
           monitor_frame = -2;
@@ -817,6 +823,7 @@ package dpr_tb_pkg;
       foreach (expected_frames[i]) begin
         if (expected_frames[i] == id) begin
           expected_frames.delete(i);
+          pending_abandoned = id;
           break;
         end
       end
