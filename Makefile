@@ -1,0 +1,87 @@
+# Cottbus-DPR build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+
+TOP := cottbus_dpr
+BUILD := build
+BUILD_DIR := $(shell mkdir -p $(BUILD) && realpath $(BUILD))
+PLATFORM_DIR := $(BUILD_DIR)/platform
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Synthesis settings
+SYNTH_FILES ?= $(RTL_FILES)
+SYNTH_DIR ?= $(BUILD_DIR)/synth
+SYNTH_SDC ?= constraints/cottbus_dpr_synth.sdc
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+FLOW_SDC := constraints/cottbus_dpr_flow.sdc
+
+include tools/tools.mk
+
+.PHONY: platform synth equiv vt-check vt-check-bad FORCE
+FORCE:
+
+# Name the synthesis as a prerequisite where a check reads its netlist
+after_synthesis = $(if $(filter $(abspath $(SYNTH_NETLIST)),$(abspath $(1)) $(realpath $(1))),$(SYNTH_DIR)/synth.done)
+
+# Hash the named files and the output of a command into the target, and touch the
+# target only when the hash changes, so that a stage reruns on a change of content.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) && $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $(patsubst %/,%,$(dir $@))): inputs changed"; fi
+endef
+
+# Platform
+platform:
+	python3 flow/platform.py --out $(PLATFORM_DIR)
+
+# Synthesis
+synth: $(SYNTH_DIR)/synth.done
+	@echo "synth: $(SYNTH_NETLIST), reports in $(SYNTH_DIR)"
+
+$(SYNTH_DIR)/inputs.sha256: FORCE | platform
+	$(call content_stamp,design.json $(SYNTH_FILES) $(SYNTH_SDC) $(FLOW_SDC) tools/synth.tcl tools/tools.mk scripts/vt_mix.py $(PLATFORM_DIR)/manifest.json,$(SYNTH_TOOL_VERSION) && echo $(SYNTH_EFFORT) $(SYNTH_FILES))
+
+$(SYNTH_DIR)/synth.done: $(SYNTH_DIR)/inputs.sha256
+	@rm -f $@
+	@echo "synth: $(TOP), $(words $(SYNTH_FILES)) files, into $(SYNTH_DIR)"
+	$(run_synthesis)
+	@python3 scripts/vt_mix.py --by-unit $(SYNTH_NETLIST) > $(SYNTH_DIR)/vt_mix.txt; status=$$?; \
+	  cat $(SYNTH_DIR)/vt_mix.txt; [ $$status -le 1 ] || exit $$status; \
+	  [ $$status -eq 0 ] || echo "synth: the Vt mix misses its target, see make vt-check"
+	@touch $@
+
+# Equivalence, of the synthesized netlist unless EQUIV_NETLIST names another one
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_HINTS ?= $(SYNTH_DIR)/hints
+EQUIV_DIR ?= $(BUILD_DIR)/equiv/$(notdir $(basename $(EQUIV_NETLIST)))
+EQUIV_AFTER = $(call after_synthesis,$(EQUIV_NETLIST))
+
+equiv: $(EQUIV_DIR)/passed
+	@echo "equiv: $(EQUIV_NETLIST) is equivalent to the RTL, job in $(EQUIV_DIR)"
+
+$(EQUIV_DIR)/inputs.sha256: FORCE $(EQUIV_AFTER)
+	$(call content_stamp,$(EQUIV_NETLIST) $(EQUIV_HINTS)/hints.lec $(SYNTH_FILES) tools/equiv.py tools/tools.mk $(PLATFORM_DIR)/manifest.json,$(EQUIV_TOOL_VERSION) && echo $(EQUIV_WALL_S))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
+	$(call run_equivalence,$(EQUIV_NETLIST),$(EQUIV_HINTS),$(EQUIV_DIR))
+
+# Vt mix of a netlist or DEF
+VT_NETLIST ?= $(SYNTH_NETLIST)
+
+vt-check: $(call after_synthesis,$(VT_NETLIST))
+	python3 scripts/vt_mix.py $(VT_NETLIST)
+
+# The check must refuse a netlist with an SLVT cell
+vt-check-bad:
+	@python3 scripts/vt_mix.py tests/cases/vt_mix_bad.v; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "vt-check-bad: refused as expected"; \
+	  else echo "vt-check-bad: FAIL, exit $$status where 1 was expected"; exit 1; fi
+
+# Layout stages, own checks of the layout and the simulations of the four-state and
+# scan checks
+include tools/layout.mk
+include tools/fourstate.mk
+include scripts/checks.mk
