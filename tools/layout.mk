@@ -1,0 +1,63 @@
+# Layout targets
+
+LAYOUT_TOOL ?= laypnr
+LAYOUT_DIR ?= $(or $(BUILD_DIR),build)/layout
+LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/cottbus_dpr.v)
+LAYOUT_NETLIST_STAMP ?= $(if $(SYNTH_DIR),$(SYNTH_DIR)/synth.done,$(LAYOUT_NETLIST))
+LAYOUT_SDC ?= $(or $(FLOW_SDC),constraints/cottbus_dpr_flow.sdc)
+LAYOUT_PLATFORM ?= $(or $(PLATFORM_DIR),build/platform)/platform.tcl
+LAYOUT_SETTINGS := flow/config.tcl flow/libraries.tcl $(LAYOUT_PLATFORM)
+LAYOUT_LEFS = $(wildcard $(dir $(LAYOUT_PLATFORM))lef/*.lef)
+LAYOUT_ENV = NETLIST_FILE=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+	LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PLATFORM_DIR=$(abspath $(dir $(LAYOUT_PLATFORM)))
+
+# Run one stage in the router and keep its log
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: $(2)"
+	@$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit $(1) > $(LAYOUT_DIR)/logs/$(2).log 2>&1 || \
+		{ tail -n 30 $(LAYOUT_DIR)/logs/$(2).log; echo "layout: $(2) failed, see $(LAYOUT_DIR)/logs/$(2).log"; exit 1; }
+endef
+
+.PHONY: layout floorplan place cts layout-picture check-floorplan check-floorplan-bad
+
+layout: place layout-picture check-floorplan
+
+floorplan: $(LAYOUT_DIR)/2_pdn.odb
+place: $(LAYOUT_DIR)/3_place.odb
+cts: $(LAYOUT_DIR)/4_cts.odb
+layout-picture: $(LAYOUT_DIR)/placed.png
+
+$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/scan_insert.tcl $(LAYOUT_SETTINGS) $(LAYOUT_NETLIST_STAMP)
+	$(call layout_stage,flow/floorplan.tcl,1_floorplan)
+
+$(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb
+	$(call layout_stage,flow/pdn.tcl,2_pdn)
+
+$(LAYOUT_DIR)/3_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/constraints.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/2_pdn.odb
+	$(call layout_stage,flow/place.tcl,3_place)
+
+$(LAYOUT_DIR)/4_cts.odb: flow/cts.tcl flow/constraints.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/3_place.odb
+	$(call layout_stage,flow/cts.tcl,4_cts)
+
+$(LAYOUT_DIR)/placed.png: flow/picture.tcl $(LAYOUT_DIR)/3_place.odb
+	@echo "layout: picture"
+	@$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 || \
+		{ tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+
+# Floorplan and scan plan
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan-def $(LAYOUT_DIR)/1_floorplan.def \
+	--placed-def $(LAYOUT_DIR)/3_place.def --chains $(LAYOUT_DIR)/scan_chains.txt --lef $(LAYOUT_LEFS)
+
+check-floorplan: $(LAYOUT_DIR)/3_place.odb
+	$(CHECK_FLOORPLAN) --settings flow/config.tcl
+
+# Expect the check to refuse signals on the supply layers
+check-floorplan-bad: $(LAYOUT_DIR)/3_place.odb
+	@$(CHECK_FLOORPLAN) --settings tests/cases/layout_settings_bad_layers.tcl > $(LAYOUT_DIR)/logs/check_floorplan_bad.log 2>&1; \
+	status=$$?; grep "FAIL routing layers" $(LAYOUT_DIR)/logs/check_floorplan_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "FAIL routing layers" $(LAYOUT_DIR)/logs/check_floorplan_bad.log; then \
+		echo "check-floorplan-bad: refused as expected"; \
+	else \
+		echo "check-floorplan-bad: the bad settings were not refused"; exit 1; \
+	fi
