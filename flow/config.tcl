@@ -1,0 +1,88 @@
+# Layout settings
+
+# Paths
+set design cottbus_dpr
+set root_dir [file normalize [file join [file dirname [info script]] ..]]
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return [file normalize $::env($name)]
+    }
+    return $default
+}
+set platform_dir [setting_from_env PLATFORM_DIR $root_dir/build/platform]
+set netlist_file [setting_from_env NETLIST_FILE $root_dir/build/synth/$design.v]
+set sdc_file [setting_from_env SDC_FILE $root_dir/constraints/${design}_flow.sdc]
+set layout_dir [setting_from_env LAYOUT_DIR $root_dir/build/layout]
+file mkdir $layout_dir
+
+# Session
+set thread_count 8
+set_thread_count $thread_count
+
+# Technology and cells
+# The platform set-up names the files. Track and wire values come from the installed flow
+# when the set-up carries none.
+source $platform_dir/platform.tcl
+proc platform_file {name} {
+    foreach folder [list $::platform_dir $::platform_dir/openRoad $::env(FLOW_HOME)/platforms/asap7 \
+        $::env(FLOW_HOME)/platforms/asap7/openRoad] {
+        if {[file exists $folder/$name]} {
+            return $folder/$name
+        }
+    }
+    error "platform file $name not found"
+}
+set site_name asap7sc7p5t
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set tech_lef [lindex $platform_tech_lef 0]
+set cell_lefs $platform_sc_lefs
+set macro_lefs $platform_macro_lefs
+set slow_libs $platform_libs_ss
+set macro_libs $platform_macro_libs
+set tracks_script [platform_file make_tracks.tcl]
+set rc_script [platform_file setRC.tcl]
+set tap_master TAPCELL_ASAP7_75t_R
+set dont_use_cells $platform_dont_use
+
+# Floorplan
+set core_utilization 54.0
+set die_aspect_ratio 0.5
+set core_margin 2.16
+set macro_halo 1.08
+set macro_channel 12.0
+set macro_channel_min 10.0
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_pitch 0.864
+
+# Power grid
+set supply_layers {M8 M9}
+set supply_pin_layer M9
+set supply_strap_width 1.6
+set supply_strap_pitch 20.0
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set tap_distance 25
+
+# Scan
+set scan_chain_count 8
+set scan_enable_port scan_en
+set scan_in_pattern {scan_in[%d]}
+set scan_out_pattern {scan_out[%d]}
+
+# Placement
+set place_density 0.62
+set place_seed 1
+
+# Routing
+# M1 holds the cell pins and rails, so signal routing starts on M2.
+set signal_bottom_layer M2
+set signal_top_layer M7
+set clock_bottom_layer M5
+set clock_top_layer M6
+
+# Clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 60
+set hold_margin 10
