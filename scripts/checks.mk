@@ -1,0 +1,36 @@
+# Clock and utilization checks of the layout
+
+CHECKS_LAYOUT_DIR ?= $(or $(LAYOUT_DIR),build/layout)
+ROUTED_DEF ?= $(CHECKS_LAYOUT_DIR)/6_final.def
+ROUTED_SPEF ?= $(CHECKS_LAYOUT_DIR)/6_final.spef
+UTILIZATION_DEF ?= $(ROUTED_DEF)
+CLOCK_CHECK = python3 scripts/clock_check.py --def $(ROUTED_DEF) --spef $(ROUTED_SPEF)
+
+.PHONY: clock-check clock-check-fail utilization utilization-fail
+
+clock-check:
+	$(CLOCK_CHECK) --out build/clock_check
+
+# Expect the check to fail with the skew limit tightened to 1 ps
+clock-check-fail:
+	@$(CLOCK_CHECK) --out build/clock_check_fail --corners SS --skew 1 > build/clock_check_fail.log 2>&1; \
+	status=$$?; cat build/clock_check_fail.log; \
+	if [ $$status -eq 1 ] && grep -q "FAIL .*skew" build/clock_check_fail.log; then \
+		echo "clock-check-fail: refused as expected"; \
+	else \
+		echo "clock-check-fail: the tightened skew limit was not refused"; exit 1; \
+	fi
+
+utilization:
+	@[ -n "$(UTILIZATION_MAX)" ] || { echo "utilization: give the bound as UTILIZATION_MAX=PERCENT"; exit 1; }
+	python3 scripts/utilization.py $(UTILIZATION_DEF) --max $(UTILIZATION_MAX)
+
+# Expect the check to fail with a bound of 10%
+utilization-fail:
+	@python3 scripts/utilization.py $(UTILIZATION_DEF) --max 10 > build/utilization_fail.log 2>&1; \
+	status=$$?; cat build/utilization_fail.log; \
+	if [ $$status -eq 1 ] && grep -q "utilization: FAIL" build/utilization_fail.log; then \
+		echo "utilization-fail: refused as expected"; \
+	else \
+		echo "utilization-fail: the low bound was not refused"; exit 1; \
+	fi

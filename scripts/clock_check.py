@@ -1,0 +1,281 @@
+#!/usr/bin/env python3
+"""Clock insertion delay, skew, port-register offset and clock slew of a routed layout."""
+
+import argparse
+import concurrent.futures
+import math
+import statistics
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+REPORT_TCL = ROOT / "scripts" / "clock_report.tcl"
+MODES = {
+    "func": [ROOT / "constraints" / "cottbus_dpr_func.sdc"],
+    "shift": [ROOT / "constraints" / "cottbus_dpr_shift.sdc"],
+}
+CORNERS = ("SS", "TT", "FF")
+INSERTION_LIMITS_PS = {"clk": 350.0, "reg_clk": 420.0}
+SKEW_LIMIT_PS = 80.0
+PORT_OFFSET_LIMIT_PS = 30.0
+LISTED = 10
+
+
+def fail(message):
+    print(f"clock_check: error: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def name_value(text, option):
+    if "=" not in text:
+        fail(f"{option} takes NAME=VALUE, not {text}")
+    name, value = text.split("=", 1)
+    return name, value
+
+
+def run_report(layout, spef, mode, sdc_files, corner, platform_tcl, free_ports, work):
+    """Run one openroad session and return the path of its report."""
+    work.mkdir(parents=True, exist_ok=True)
+    report = work / "clock_report.txt"
+    script = work / "run.tcl"
+    script.write_text(
+        f"set layout {{{layout}}}\n"
+        f"set spef {{{spef}}}\n"
+        f"set sdc_files [list {' '.join('{' + str(path) + '}' for path in sdc_files)}]\n"
+        f"set mode {mode}\n"
+        f"set corner {corner}\n"
+        f"set platform_tcl {{{platform_tcl}}}\n"
+        f"set report_file {{{report}}}\n"
+        f"set free_ports [list {' '.join(free_ports)}]\n"
+        f"source {{{REPORT_TCL}}}\n"
+    )
+    report.unlink(missing_ok=True)
+    log = work / "openroad.log"
+    with open(log, "w") as stream:
+        result = subprocess.run(["openroad", "-no_init", "-exit", str(script)], stdout=stream,
+                                stderr=subprocess.STDOUT, cwd=ROOT)
+    return result.returncode, report, log
+
+
+def read_report(path):
+    """Parse a clock report into a dict of figures, in ps."""
+    data = {"clocks": {}, "registers": {}, "macros": {}, "port_registers": {}, "slews": [],
+            "slew_limits": {}, "unclocked": [], "complete": False}
+    scale = None
+    lines = path.read_text().splitlines()
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        kind = words[0]
+        if kind == "unit_time":
+            scale = float(words[1]) / 1e-12
+        elif kind == "clock":
+            data["clocks"][words[1]] = {"period": float(words[2]), "rise": float(words[3])}
+        elif kind in ("register", "macro"):
+            data[kind + "s"].setdefault(words[1], {})[words[2]] = float(words[3])
+        elif kind == "port_register":
+            data["port_registers"].setdefault(words[2], set()).add(words[1])
+        elif kind == "slew":
+            clocks = words[3].split(",") if len(words) > 3 else []
+            data["slews"].append((words[1], float(words[2]), clocks))
+        elif kind == "slew_limit":
+            data["slew_limits"][words[1]] = float(words[2])
+        elif kind == "unclocked":
+            data["unclocked"].append(words[1])
+        elif kind == "done":
+            data["complete"] = True
+    if scale is None:
+        scale = 1.0
+
+    # express every time in ps, latencies net of the clock's rising edge
+    for table in ("registers", "macros"):
+        for clock, pins in data[table].items():
+            rise = data["clocks"].get(clock, {}).get("rise", 0.0)
+            for pin in pins:
+                pins[pin] = (pins[pin] - rise) * scale
+    data["slews"] = [(pin, slew * scale, clocks) for pin, slew, clocks in data["slews"]]
+    data["slew_limits"] = {clock: limit * scale for clock, limit in data["slew_limits"].items()}
+    return data
+
+
+def judge(data, limits, label):
+    """Print the figures of one mode and corner and return the list of failures."""
+    failures = []
+
+    def failed(text):
+        failures.append(f"{label}: {text}")
+        print(f"  FAIL {text}")
+
+    if not data["complete"]:
+        failed("the report is incomplete")
+        return failures
+    if not data["registers"]:
+        failed("no register clock pin found")
+
+    # insertion delay and skew, by clock
+    means = {}
+    for clock, pins in sorted(data["registers"].items()):
+        untimed = sorted(pin for pin, value in pins.items() if not math.isfinite(value))
+        if untimed:
+            failed(f"{clock}: {len(untimed)} registers have no clock arrival: " + ", ".join(untimed[:LISTED]))
+            pins = {pin: value for pin, value in pins.items() if math.isfinite(value)}
+            data["registers"][clock] = pins
+            if not pins:
+                continue
+        values = list(pins.values())
+        mean = statistics.fmean(values)
+        means[clock] = mean
+        latest = max(values)
+        skew = latest - min(values)
+        limit = limits["insertion"].get(clock)
+        print(f"  {clock:8s} {len(values):6d} registers  mean {mean:7.1f}  min {min(values):7.1f}  "
+              f"max {latest:7.1f}  skew {skew:6.1f} ps")
+        if limit is None:
+            failed(f"{clock}: no insertion limit is set for this clock")
+        elif latest > limit:
+            worst = sorted(pins.items(), key=lambda item: -item[1])[:LISTED]
+            failed(f"{clock}: insertion {latest:.1f} ps over {limit:.0f} ps at " +
+                   ", ".join(f"{pin} {value:.1f}" for pin, value in worst if value > limit))
+        if skew > limits["skew"]:
+            failed(f"{clock}: skew {skew:.1f} ps over {limits['skew']:.0f} ps")
+    for clock, pins in sorted(data["macros"].items()):
+        for pin, value in sorted(pins.items()):
+            print(f"  {clock:8s} macro {pin} {value:7.1f} ps")
+    for pin in data["unclocked"]:
+        failed(f"register clock pin {pin} has no clock")
+
+    # registers on port paths against their clock's mean
+    offsets = []
+    for pin, ports in data["port_registers"].items():
+        for clock, pins in data["registers"].items():
+            if pin in pins:
+                offsets.append((abs(pins[pin] - means[clock]), pins[pin] - means[clock], pin, clock, ports))
+    offsets.sort(key=lambda item: -item[0])
+    if offsets:
+        largest = offsets[0]
+        print(f"  {len(offsets)} port registers, largest offset {largest[1]:+.1f} ps at {largest[2]} ({largest[3]})")
+    over = [item for item in offsets if item[0] > limits["port_offset"]]
+    if over:
+        failed(f"{len(over)} port registers more than {limits['port_offset']:.0f} ps from their clock's mean: " +
+               ", ".join(f"{pin} {offset:+.1f} ({','.join(sorted(ports)[:2])})"
+                         for _, offset, pin, _, ports in over[:LISTED]))
+    macro_ports = [(pin, clock) for pin in data["port_registers"]
+                   for clock, pins in data["macros"].items() if pin in pins]
+    for pin, clock in macro_ports:
+        print(f"  macro on a port path: {pin} ({clock}), not judged")
+
+    # clock slew at every tree pin
+    if not data["slews"]:
+        failed("no clock tree pin found")
+    else:
+        worst = max(data["slews"], key=lambda item: item[1])
+        print(f"  {len(data['slews'])} clock tree pins, largest slew {worst[1]:.1f} ps at {worst[0]}")
+        over = []
+        for pin, slew, clocks in data["slews"]:
+            bounds = [data["slew_limits"][clock] for clock in clocks if clock in data["slew_limits"]]
+            if limits["slew"] is not None:
+                bounds.append(limits["slew"])
+            if bounds and slew > min(bounds):
+                over.append((slew, pin, min(bounds)))
+        if not data["slew_limits"] and limits["slew"] is None:
+            print("  the constraints set no clock-path transition limit")
+        over.sort(reverse=True)
+        if over:
+            failed(f"{len(over)} clock tree pins over their slew limit: " +
+                   ", ".join(f"{pin} {slew:.1f}/{limit:.0f}" for slew, pin, limit in over[:LISTED]))
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    layout = parser.add_mutually_exclusive_group(required=True)
+    layout.add_argument("--def", dest="def_file", type=Path, help="routed layout (DEF)")
+    layout.add_argument("--odb", type=Path, help="routed layout (OpenROAD database)")
+    parser.add_argument("--spef", action="append", required=True,
+                        help="parasitics, one file for every corner or CORNER=FILE")
+    parser.add_argument("--mode", action="append",
+                        help="MODE=SDC[,SDC] (default: func and shift from constraints/)")
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS))
+    parser.add_argument("--platform-tcl", type=Path, default=ROOT / "build" / "platform" / "platform.tcl")
+    parser.add_argument("--out", type=Path, default=ROOT / "build" / "clock_check")
+    parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--insertion", action="append", default=[],
+                        help="CLOCK=PS, insertion delay limit (default clk=350, reg_clk=420)")
+    parser.add_argument("--skew", type=float, default=SKEW_LIMIT_PS, help="skew limit, ps")
+    parser.add_argument("--port-offset", type=float, default=PORT_OFFSET_LIMIT_PS,
+                        help="largest distance of a port register from its clock's mean arrival, ps")
+    parser.add_argument("--slew", type=float, help="clock slew limit in ps, tighter than the constraints'")
+    parser.add_argument("--free-port", action="append", default=None,
+                        help="port whose case analysis is taken off (default scan_en)")
+    args = parser.parse_args()
+
+    # gather the inputs
+    layout_path = (args.def_file or args.odb).resolve()
+    if not layout_path.is_file():
+        fail(f"no layout {layout_path}")
+    if not args.platform_tcl.is_file():
+        fail(f"no platform file list {args.platform_tcl}; run make platform")
+    spefs = {}
+    for text in args.spef:
+        if "=" in text:
+            corner, path = name_value(text, "--spef")
+            spefs[corner] = Path(path).resolve()
+        else:
+            spefs.update({corner: Path(text).resolve() for corner in args.corners})
+    modes = {}
+    if args.mode:
+        for text in args.mode:
+            mode, files = name_value(text, "--mode")
+            modes[mode] = [Path(path).resolve() for path in files.split(",")]
+    else:
+        modes = MODES
+    for corner in args.corners:
+        if corner not in spefs:
+            fail(f"no parasitics for corner {corner}")
+        if not spefs[corner].is_file():
+            fail(f"no parasitics file {spefs[corner]}")
+    for files in modes.values():
+        for path in files:
+            if not path.is_file():
+                fail(f"no constraints file {path}")
+    limits = {"insertion": dict(INSERTION_LIMITS_PS), "skew": args.skew,
+              "port_offset": args.port_offset, "slew": args.slew}
+    for text in args.insertion:
+        clock, value = name_value(text, "--insertion")
+        limits["insertion"][clock] = float(value)
+
+    free_ports = args.free_port if args.free_port is not None else ["scan_en"]
+
+    # run every mode and corner, one session each
+    print(f"clock_check: {layout_path.name}, modes {' '.join(modes)}, corners {' '.join(args.corners)}")
+    runs = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for mode, sdc_files in modes.items():
+            for corner in args.corners:
+                work = args.out.resolve() / f"{mode}_{corner}"
+                runs[mode, corner] = pool.submit(run_report, layout_path, spefs[corner], mode, sdc_files,
+                                                 corner, args.platform_tcl.resolve(), free_ports, work)
+
+    # judge each
+    failures = []
+    for (mode, corner), future in runs.items():
+        label = f"{mode} {corner}"
+        print(f"{label}:")
+        status, report, log = future.result()
+        if status != 0 or not report.is_file():
+            print(f"  FAIL openroad exited with {status}, see {log}")
+            failures.append(f"{label}: the report could not be made")
+            continue
+        failures += judge(read_report(report), limits, label)
+
+    if failures:
+        print(f"clock_check: FAIL, {len(failures)} findings")
+        return 1
+    print("clock_check: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
