@@ -85,3 +85,25 @@ vt-check-bad:
 include tools/layout.mk
 include tools/fourstate.mk
 include scripts/checks.mk
+
+# Continuous integration: the bench and mutants, the flow through placement, equivalence
+# of the placed netlist, the early sign-off of the placed layout and the own checks
+PLACED_DEF := build/layout/3_place.def
+PLACED_NETLIST := build/layout/3_place.v
+SIGNOFF_CONFIG := signoff/cottbus_dpr.toml
+
+.PHONY: ci model-test bench-signoff early-signoff
+
+ci: model-test bench-signoff vt-check-bad layout check-floorplan-bad early-signoff
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) vt-check VT_NETLIST=$(PLACED_DEF)
+	@echo "ci: every check passed"
+
+model-test:
+	python3 -m unittest model/test_model.py
+
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function
+
+early-signoff: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early

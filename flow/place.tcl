@@ -117,6 +117,7 @@ puts "scan_en: [llength $enable_nets] nets drive SE pins, largest [lindex $enabl
 
 write_db $layout_dir/3_place.odb
 write_def $layout_dir/3_place.def
+write_verilog $layout_dir/3_place.v
 
 # Route globally to judge congestion
 global_route -congestion_report_file $report_dir/place_congestion.rpt -allow_congestion -verbose
