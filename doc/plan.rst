@@ -114,22 +114,26 @@ then the padding.
      - read data captured in the wrapper, next to the macro
    * - L+3 to L+9
      - disparity search
-     - quad luma, costs, cost delta, running SAD, argmin in two stages, confidence and flag
-   * - L+3 to B
+     - quad luma, entering and leaving costs, cost delta, running SAD, argmin in two
+       stages, confidence and flag
+   * - L+3 to L+14
      - reconstruction
-     - window, guided filter, delay to the flag
-   * - B
+     - summed pixels and column squares, window sums, variance, normalisation and
+       reciprocal, filter output and blend, each for the pair whose window the beat
+       completes; the result then waits in a short delay for its flag
+   * - L+3 (10)
      - reconstruction
-     - blend
-   * - B+1
-     - reconstruction
-     - output register
+     - output register: the flag selects the blended or the summed pixel
 
-``SEARCH_DELAY`` (``K`` below) is ``M`` + 12 beats: the search needs ``M`` + 3 pairs of
-look-ahead, and its result leaves the argmin and flag stages seven stages after the
-capture register, which sits two stages after L. The result for quad ``(j, c)`` is
-therefore ready in the cycle in which the beat that carries output pair ``c`` of row
-``2j`` is at stage L.
+``SEARCH_DELAY`` (``K`` below) is ``M`` + 12 beats, 20 at 17 candidates: the search
+needs ``M`` + 3 pairs of look-ahead, and its result leaves the flag stage seven stages
+after the capture register, which sits two stages after L. The result for quad
+``(j, c)`` is therefore ready in the cycle in which the beat that carries output pair
+``c`` of row ``2j`` is at stage L. The filter of pair ``c`` starts when the beat after
+input pair ``c`` arrives, which runs ``K`` - 1 beats ahead of the beat that carries
+output pair ``c``, so the whole filter fits in that distance and the output register
+sits at stage 10. ``PAD_BEATS`` = ``K`` + 8 padding beats bring a row's last output
+role to the output register.
 
 The running-SAD accumulator is the only recurrence. Its update adds one precomputed
 delta (the entering column's cost minus the cost of the column that leaves the window),
@@ -198,3 +202,137 @@ active.
 
 The macros have only a typical timing view, so their timing carries a 10% derate, and
 figures that rest on it are marked as estimates.
+
+Latency and throughput
+----------------------
+
+An output pair leaves with the ``K``-th beat after the input pair two rows below it,
+plus the ten stages from the pins to the output register and the input register. With
+rows on consecutive cycles the latency is two line periods plus ``K`` + 11 cycles: 31
+cycles at 17 candidates, against the budget of 40. The testbench measures it on every
+row (``FIGURE latency_excess_cycles``). Every stage takes one beat per cycle, so the
+throughput is one beat, two pixels, per cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - port ``clk``
+     - 1.25 ns (``func``), 10 ns (``shift``)
+     - datapath, macros, stream control
+   * - ``reg_clk``
+     - output of the gate in ``u_clock_divider``
+     - 2.5 ns (``func``)
+     - ``u_regs`` and the AXI4-Lite port
+
+``rst_n`` is registered once next to its pin (``reset_q``) and that register resets
+both domains. The divider's enable register is also loaded from the pin, so that the
+gate is open during reset and closed in the first cycle after it; ``reg_clk`` then has
+its edges 2.5 ns apart from the first edge out of reset on. Mode ``func`` holds
+``scan_en`` at 0 and mode ``shift`` at 1, with every clock gate open through its test
+enable.
+
+Floorplan
+---------
+
+The outline is sized from the scan netlist at 54% utilization, 2:1, long side
+east-west. The seven macros take 6,320 um2, and the 33,129 cells of the scan netlist
+about 5,620 um2, so the core is 212.5 x 104.0 um and the die 216.8 x 108.3 um. The
+floorplan script derives every coordinate from the die size and the macros' LEF sizes
+and finds macros and pins by query.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place
+     - Reason
+   * - ``u_table_even``, ``u_table_odd``
+     - north edge, west end, 84 um tall
+     - shading comes first in the data flow, next to the pixel inputs
+   * - ``u_row_0`` to ``u_row_4``
+     - north edge east of the tables, 42 um tall
+     - line-buffer control and the search below them
+   * - macro channels
+     - 12 um east of every macro, pins mirrored to face them
+     - the wrappers' capture registers and about five hold buffers per input
+   * - ``clk``, ``rst_n``, ``reg_clk_phase``
+     - south edge at the south-west corner
+     - the SoC clock spine lands there
+   * - ``axi_*``
+     - south edge east of the clock
+     - the register block sits in the band under the tables
+   * - ``scan_*``
+     - south edge east of the AXI pins
+     -
+   * - ``pix_in_*``
+     - west edge, in bit order
+     - input register next to shading
+   * - ``pix_out_*``
+     - east edge, in bit order
+     - reconstruction and the output register lie at the east
+
+Clock tree
+----------
+
+The tree builder builds the whole tree, below the clock gates too, with a BUFx16f root
+by the south-west pin, LVT BUFx12f and BUFx16f buffers, clock wires on M5 and M6 with
+their own RC and a double-width rule, and a skew bound of 60 ps. The ``reg_clk`` gate
+is moved to the centre of its registers first. The macros' clock pins are taken off
+the builder's macro tree and hung on the ``clk`` register tree afterwards, each through
+its own buffer, so that they are balanced with the registers that feed and take their
+data.
+
+The insertion budget of 350 ps on ``clk`` is shared out by level. The farthest
+registers lie about 250 um of wire from the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Budget (ps)
+   * - root buffer by the pin
+     - 30
+   * - trunk, three buffers and 250 um of M5/M6
+     - 130
+   * - two levels of cluster buffers
+     - 60
+   * - clock gate
+     - 45
+   * - leaf wire and pin
+     - 20
+   * - margin
+     - 65
+
+``reg_clk`` adds the divider's gate and its own small tree, within 420 ps. Ports are
+timed from the mean clock arrival at the registers, and every register on a port path
+must lie within 30 ps of that mean, which the project's clock script checks.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, straps on M5 and M6, vias through M7, and 1.6 um straps
+on M8 and M9 at a 20 um pitch that carry the supply across the block. The block's
+supply pins are its M9 straps. The macros' M4 supply bars join the M5 straps.
+
+The static IR-drop limit is 2% of the supply per rail, 14 mV at 0.7 V. The macros
+draw 25 mW at full activity (3 mW for each 256x64 and 5 mW for each 256x128), and the
+logic is estimated at 30 to 40 mW at 800 MHz, so the rail carries about 90 mA. Fed
+over every M9 strap, the grid must keep its resistance from the M9 pins to the
+farthest rail under about 0.15 ohm, which the M8 and M9 mesh does at this pitch; the
+sign-off run measures it.
+
+Vt plan
+-------
+
+Synthesis maps to RVT and LVT, the tree uses LVT buffers, and a Vt recovery step after
+routing may swap LVT cells back to RVT where slack allows. Every netlist must hold no
+SLVT cell and at least 30% RVT cells, counted over logic cells; the Vt script checks
+both.
