@@ -326,8 +326,8 @@ The static IR-drop limit is 2% of the supply per rail, 14 mV at 0.7 V. The macro
 draw 25 mW at full activity (3 mW for each 256x64 and 5 mW for each 256x128), and the
 logic is estimated at 30 to 40 mW at 800 MHz, so the rail carries about 90 mA. Fed
 over every M9 strap, the grid must keep its resistance from the M9 pins to the
-farthest rail under about 0.15 ohm, which the M8 and M9 mesh does at this pitch; the
-sign-off run measures it.
+farthest rail under about 0.15 ohm. The
+sign-off run measures the drop.
 
 Vt plan
 -------
