@@ -150,7 +150,7 @@ first beat of the next.
 
 Gaps in the input delay the output by the same number of cycles: the block holds its
 pipeline while no beat arrives. The exception is the gap after the last beat of a row.
-In its first cycles, up to ``NUM_DISPARITIES``/2 + 20 of them (26 in this design), the
+In its first cycles, up to ``NUM_DISPARITIES``/2 + 20 of them (28 in this design), the
 block sends padding
 beats through the pipeline, so the output row that the finished row completes leaves
 on its own. If the next row starts earlier, its beats take over from the padding, and

@@ -19,7 +19,7 @@ A quad is the 2 x 2 block of pixels at rows ``2j`` and ``2j+1`` and columns ``2i
 ``2i+1``; ``j`` is its quad row and ``i`` its quad column. Quad column ``i`` is also
 beat ``i`` of a row. ``J`` = ``H``/2 is the number of quad rows.
 
-``NUM_DISPARITIES`` is a design parameter (odd, 9 to 17, 13 in this design), and
+``NUM_DISPARITIES`` is a design parameter (odd, 9 to 17, 17 in this design), and
 ``M`` = (``NUM_DISPARITIES`` - 1)/2. The candidate disparities are ``d`` = -``M`` to
 ``M``.
 
