@@ -218,6 +218,8 @@ package dpr_tb_pkg;
   int master_age;
   int master_b_hold;
   int master_r_hold;
+  int master_request_hold;
+  bit master_holding;
   bit master_b_stalled;
   bit master_r_stalled;
   logic [1:0] master_stalled_bresp;
@@ -690,8 +692,15 @@ package dpr_tb_pkg;
         master_need_b = master_kind != TRANSFER_READ;
         master_need_ar = master_kind != TRANSFER_WRITE;
         master_need_r = master_kind != TRANSFER_WRITE;
-        master_b_hold = master_ready_delay > 0 ? random_range(0, master_ready_delay) : 0;
-        master_r_hold = master_ready_delay > 0 ? random_range(0, master_ready_delay) : 0;
+        master_holding = master_request_hold >= 0;
+        if (master_holding) begin
+          master_b_hold = master_request_hold;
+          master_r_hold = master_request_hold;
+        end
+        else begin
+          master_b_hold = master_ready_delay > 0 ? random_range(0, master_ready_delay) : 0;
+          master_r_hold = master_ready_delay > 0 ? random_range(0, master_ready_delay) : 0;
+        end
       end
 
       // set the outputs for the next register clock cycle
@@ -863,9 +872,19 @@ package dpr_tb_pkg;
     static task automatic transfer(input int kind, input logic [11:0] write_address,
                             input logic [31:0] write_data, input logic [3:0] write_strobe,
                             input logic [11:0] read_address, output transfer_t result);
+      transfer_held(kind, write_address, write_data, write_strobe, read_address, -1, result);
+    endtask
+
+    // With hold 0 or more, bready and rready stay low for that many register clock
+    // cycles of a valid response.
+    static task automatic transfer_held(input int kind, input logic [11:0] write_address,
+                                 input logic [31:0] write_data, input logic [3:0] write_strobe,
+                                 input logic [11:0] read_address, input int hold,
+                                 output transfer_t result);
       while (axi_lock)
         @(negedge clk);
       axi_lock = 1'b1;
+      master_request_hold = hold;
       master_kind = kind;
       master_write_address = write_address;
       master_write_data = write_data;
@@ -878,6 +897,37 @@ package dpr_tb_pkg;
       result = master_result;
       axi_lock = 1'b0;
     endtask
+
+    // Returns once the held transfer in flight shows its response.
+    static task automatic wait_held_response();
+      while (!(master_busy && master_holding
+               && (master_need_r ? master_result.r_cycle >= 0 : master_result.b_cycle >= 0)))
+        @(negedge clk);
+    endtask
+
+    // A held response must be valid before the event and taken well after it, and
+    // hold the value that it showed first.
+    static function automatic void check_held(input int kind, input transfer_t result,
+                                              input longint event_cycle, input logic [31:0] expected,
+                                              input string what);
+      longint valid_cycle;
+      logic [31:0] value;
+      if (result.status != STATUS_DONE)
+        return;
+      valid_cycle = kind == TRANSFER_WRITE ? result.b_cycle : result.r_cycle;
+      value = kind == TRANSFER_WRITE ? 32'(result.bresp) : result.rdata;
+      if (valid_cycle < 0 || valid_cycle >= event_cycle || result.done_cycle <= event_cycle + 8)
+        fail($sformatf("%s: response valid in cycle %0d and taken in %0d, not held over the event in %0d",
+                       what, valid_cycle, result.done_cycle, event_cycle));
+      if (kind != TRANSFER_WRITE && result.rresp != OKAY)
+        fail($sformatf("%s: read returned %s", what, response_name(result.rresp)));
+      if (value !== expected)
+        fail($sformatf("%s: returned 0x%08h, expected 0x%08h from before the event", what, value,
+                       expected));
+      else
+        note($sformatf("%s: held from cycle %0d to %0d over the event in %0d", what, valid_cycle,
+                       result.done_cycle, event_cycle));
+    endfunction
 
     static task automatic write_response(input logic [11:0] address, input logic [31:0] data,
                                   input logic [3:0] strobe, output transfer_t result);
@@ -1697,6 +1747,33 @@ package dpr_tb_pkg;
       master_ready_delay = 0;
       note("responses wait for bready and rready");
 
+      // each RW register keeps its value over writes and reads of the others
+      for (int i = 0; i < REGISTER_COUNT; i++) begin
+        register_info(i, name, address, kind, mask, reset_value);
+        if (kind != KIND_RW)
+          continue;
+        for (int j = 0; j < REGISTER_COUNT; j++) begin
+          string other_name;
+          logic [11:0] other_address;
+          int other_kind;
+          logic [31:0] other_mask;
+          register_info(j, other_name, other_address, other_kind, other_mask, reset_value);
+          if (j == i || other_kind != KIND_RW)
+            continue;
+          value = random_word();
+          reg_write(address, value);
+          shadow[i] = value & mask;
+          reg_write(other_address, ~value);
+          shadow[j] = ~value & other_mask;
+          for (int k = 0; k < 3; k++) begin
+            check_register(address, shadow[i], $sformatf("%s, read %0d after a write to %s", name,
+                                                         k, other_name));
+            check_register(other_address, shadow[j], $sformatf("%s after its write", other_name));
+          end
+        end
+      end
+      note("every RW register keeps its value over writes and reads of the others");
+
       // sticky errors and write-one-to-clear
       load_case("small", small_slot);
       reg_write(ADDR_CONTROL, 32'h1);
@@ -1727,6 +1804,103 @@ package dpr_tb_pkg;
       check_errors(32'h0, "after writing 1 to MARKER");
       check_register(ADDR_FRAME_COUNT, 32'h1, "FRAME_COUNT after one frame");
       note("ERROR bits are sticky and clear on a written 1");
+      held_responses(small_slot);
+      check_register(ADDR_FRAME_COUNT, 32'd4, "FRAME_COUNT after four frames");
+      check_errors(32'h0, "registers");
+    endtask
+
+    // Holds bready or rready low while the register behind the response changes: the
+    // response must keep the value that it showed first.
+    static task automatic held_responses(input int slot);
+      int next_id;
+      int id;
+      int index;
+      int count;
+      int beats;
+      logic [31:0] data;
+      transfer_t result;
+      longint event_cycle;
+      beats = case_beats[slot];
+
+      // FRAME_COUNT over a frame start, STATUS over its last beat and its pix_out_eof
+      read_frame_count(count);
+      next_id = frame_serial;
+      index = next_id % RECORDS;
+      fork
+        begin
+          wait_held_response();
+          send_frame(slot, GAP_NONE, 1'b0, -1, 3'b000, -1, 1'b1, id);
+          wait_output_eof(id);
+        end
+        begin
+          transfer_held(TRANSFER_READ, 12'h0, 32'h0, 4'h0, ADDR_FRAME_COUNT, 24, result);
+          check_held(TRANSFER_READ, result, record_sof_cycle[index], count,
+                     "FRAME_COUNT read held over a frame start");
+          wait_until(record_sof_cycle[index] + beats - 24);
+          transfer_held(TRANSFER_READ, 12'h0, 32'h0, 4'h0, ADDR_STATUS, 32, result);
+          check_held(TRANSFER_READ, result, record_sof_cycle[index] + beats - 1, 32'h2,
+                     "STATUS read held over the pix_in_eof beat");
+          wait_until(record_sof_cycle[index] + beats + 30);
+          transfer_held(TRANSFER_READ, 12'h0, 32'h0, 4'h0, ADDR_STATUS, 96, result);
+          wait_frame_done(next_id);
+          check_held(TRANSFER_READ, result, record_last_out_cycle[index], 32'h4,
+                     "STATUS read held over pix_out_eof");
+        end
+      join
+      check_frame(id, "frame under held reads");
+      check_register(ADDR_FRAME_COUNT, count + 1, "FRAME_COUNT after the held read");
+      check_register(ADDR_STATUS, 32'h0, "STATUS after the held reads");
+
+      // ERROR over a marker error
+      check_errors(32'h0, "before the held read");
+      fork
+        transfer_held(TRANSFER_READ, 12'h0, 32'h0, 4'h0, ADDR_ERROR, 24, result);
+        begin
+          wait_held_response();
+          @(negedge clk);
+          put_beat(1'b0, 1'b0, 1'b0, {random_word(), random_word()});
+          event_cycle = cycle;
+        end
+      join
+      check_held(TRANSFER_READ, result, event_cycle, 32'h0, "ERROR read held over a marker error");
+      check_errors(ERROR_MARKER, "beat without pix_in_sof under a held read");
+      clear_errors();
+
+      // a commit's OKAY over the frame start that takes it
+      next_id = frame_serial;
+      fork
+        transfer_held(TRANSFER_WRITE, ADDR_COMMIT, 32'h1, 4'hF, 12'h0, 24, result);
+        begin
+          wait_held_response();
+          send_frame(slot, GAP_NONE, 1'b0, -1, 3'b000, -1, 1'b1, id);
+        end
+      join
+      check_held(TRANSFER_WRITE, result, record_sof_cycle[next_id % RECORDS], 32'(OKAY),
+                 "commit response held over a frame start");
+      read_status(data);
+      if (data[COMMIT_PENDING])
+        fail("COMMIT_PENDING set after a frame start that followed the commit's response");
+      wait_output_eof(id);
+      check_frame(id, "frame that took a held commit");
+
+      // a refused table command's SLVERR over the end of the frame
+      next_id = frame_serial;
+      index = next_id % RECORDS;
+      fork
+        begin
+          send_frame(slot, GAP_NONE, 1'b0, -1, 3'b000, -1, 1'b1, id);
+          wait_output_eof(id);
+        end
+        begin
+          wait_sof_driven(next_id);
+          wait_until(record_sof_cycle[index] + beats - 48);
+          transfer_held(TRANSFER_WRITE, ADDR_TABLE_COMMAND, COMMAND_READ, 4'hF, 12'h0, 48, result);
+          check_held(TRANSFER_WRITE, result, record_sof_cycle[index] + beats - 1, 32'(SLVERR),
+                     "refused table command response held over the pix_in_eof beat");
+        end
+      join
+      check_frame(id, "frame under a held table command");
+      note("held responses keep their value while the registers change");
     endtask
 
     static task automatic test_table();
@@ -2112,6 +2286,79 @@ package dpr_tb_pkg;
       reg_write_expect(ADDR_COMMIT, 32'h1, 4'hF, OKAY, $sformatf("commit with %s", what));
     endtask
 
+    // Reads STATUS back to back from the pix_in_eof beat of a frame to a few cycles after
+    // its pix_out_eof. A read returns the level of a cycle from the one in which it is
+    // presented to the one in which its data is valid.
+    static task automatic watch_flush(input int id, input int delay, input string label);
+      int index;
+      int during;
+      int after;
+      longint eof_cycle;
+      longint out_eof_cycle;
+      longint deadline;
+      longint presented [$];
+      longint answered [$];
+      logic [31:0] values [$];
+      transfer_t result;
+      index = id % RECORDS;
+      eof_cycle = record_last_in_cycle[index];
+      deadline = eof_cycle + 3 * record_longest_period[index] + 400;
+      wait_cycles(delay);
+      while ((!record_done[index] || cycle < record_last_out_cycle[index] + 12) && cycle < deadline) begin
+        transfer(TRANSFER_READ, 12'h0, 32'h0, 4'h0, ADDR_STATUS, result);
+        presented.push_back(result.issue_cycle + 1);
+        answered.push_back(result.r_cycle);
+        values.push_back(result.rdata);
+      end
+      if (!record_done[index]) begin
+        fail($sformatf("%s: STATUS not judged, the flush sent no pix_out_eof", label));
+        return;
+      end
+      out_eof_cycle = record_last_out_cycle[index];
+      during = 0;
+      after = 0;
+      foreach (values[i]) begin
+        if (presented[i] >= eof_cycle + 3 && answered[i] <= out_eof_cycle) begin
+          during++;
+          if (!values[i][FLUSH_ACTIVE])
+            fail($sformatf("%s: STATUS 0x%01h read in cycles %0d to %0d, during the flush from %0d to pix_out_eof in %0d",
+                           label, values[i][2:0], presented[i], answered[i], eof_cycle, out_eof_cycle));
+          if (presented[i] >= eof_cycle + 12 && values[i][FRAME_ACTIVE])
+            fail($sformatf("%s: FRAME_ACTIVE read in cycles %0d to %0d, during the flush", label,
+                           presented[i], answered[i]));
+        end
+        else if (presented[i] > out_eof_cycle) begin
+          after++;
+          if (values[i][FLUSH_ACTIVE])
+            fail($sformatf("%s: FLUSH_ACTIVE read in cycles %0d to %0d, after pix_out_eof in %0d",
+                           label, presented[i], answered[i], out_eof_cycle));
+        end
+      end
+      note($sformatf("%s: %0d reads of STATUS in the flush and %0d after it, answered up to %0d cycles before pix_out_eof and presented from %0d cycles after it",
+                     label, during, after, out_eof_cycle - last_answer_before(answered, out_eof_cycle),
+                     first_presented_after(presented, out_eof_cycle) - out_eof_cycle));
+      if (during < 4 || after == 0)
+        fail($sformatf("%s: too few reads around the flush", label));
+    endtask
+
+    static function automatic longint last_answer_before(input longint answered [$], input longint limit);
+      longint latest;
+      latest = -1;
+      foreach (answered[i])
+        if (answered[i] <= limit && answered[i] > latest)
+          latest = answered[i];
+      return latest;
+    endfunction
+
+    static function automatic longint first_presented_after(input longint presented [$], input longint limit);
+      longint earliest;
+      earliest = limit + (1 << 30);
+      foreach (presented[i])
+        if (presented[i] > limit && presented[i] < earliest)
+          earliest = presented[i];
+      return earliest;
+    endfunction
+
     // Sends a frame with one marker error on the given reg_clk phase, checks that the
     // output stops and MARKER is set, and then sends a good frame.
     static task automatic marker_case(input int slot, input string what, input int bad_beat,
@@ -2248,6 +2495,53 @@ package dpr_tb_pkg;
       check_errors(ERROR_FLUSH_INPUT, "sof in the pix_out_eof cycle");
       check_register(ADDR_FRAME_COUNT, count + 2, "FRAME_COUNT after a sof in the pix_out_eof cycle");
       clear_errors();
+
+      // line blanking longer than the padding: input between the rows of the flush
+      for (int trial = 0; trial < 8; trial++) begin
+        int place;
+        longint first_flush_row;
+        longint period;
+        string label;
+        place = trial % 4;
+        blanking_cycles = trial < 4 ? 60 : 100;
+        case (place)
+          0: label = "sof before the first flush row";
+          1: label = "beat without sof before the second flush row";
+          2: label = "sof before the second flush row";
+          default: label = "sof in the pix_out_eof cycle";
+        endcase
+        label = $sformatf("%s, line blanking %0d", label, blanking_cycles);
+        read_frame_count(count);
+        align_phase(logic'(trial % 2));
+        send_frame(small_slot, GAP_BLANKING, 1'b1, -1, 3'b000, -1, 1'b1, first_frame);
+        period = record_in_cycle[first_frame % RECORDS][beats - pairs]
+               - record_in_cycle[first_frame % RECORDS][beats - 2 * pairs];
+        first_flush_row = record_in_cycle[first_frame % RECORDS][beats - pairs] + period;
+        fork
+          watch_flush(first_frame, 2 * (trial % 5), label);
+          begin
+            if (place == 0)
+              wait_until(first_flush_row - 4);
+            else if (place < 3)
+              wait_until(first_flush_row + period - 4);
+            else
+              wait_output_eof(first_frame);
+            put_beat(place != 1, place == 1, 1'b0, case_input[small_slot][place == 1 ? 1 : 0]);
+            if (place == 3)
+              send_frame(small_slot, GAP_NONE, 1'b0, -1, 3'b000, -1, 1'b1, second_frame);
+            else
+              wait_output_eof(first_frame);
+          end
+        join
+        check_frame(first_frame, $sformatf("frame with a %s", label));
+        check_errors(ERROR_FLUSH_INPUT, label);
+        if (place == 3) begin
+          wait_output_eof(second_frame);
+          check_frame(second_frame, "frame from the cycle after pix_out_eof of a blanked frame");
+        end
+        check_register(ADDR_FRAME_COUNT, count + (place == 3 ? 2 : 1), $sformatf("FRAME_COUNT after a %s", label));
+        clear_errors();
+      end
 
       // beats without sof after a flush with dropped input
       send_frame(small_slot, GAP_NONE, 1'b0, -1, 3'b000, -1, 1'b1, first_frame);
@@ -2467,6 +2761,8 @@ package dpr_tb_pkg;
       master_request = 1'b0;
       master_done = 1'b0;
       master_ready_delay = 0;
+      master_request_hold = -1;
+      master_holding = 1'b0;
       axi_lock = 1'b0;
       master_busy = 1'b0;
       master_need_aw = 1'b0;
