@@ -49,7 +49,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
 # The rails run on M1 and again on M2, which carries the via stack up to the M5 straps.
-# M6 and M8 both run east-west, so M6 joins the M9 straps by via stacks and M7 carries no straps.
+# M6 and M8 both run east-west, so narrow M7 straps under the M9 straps join them. A via
+# stack from M6 straight to M9 would leave M7 pads as wide as the M9 strap, where the
+# rule deck allows M7 640 nm at most.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -60,13 +62,16 @@ add_pdn_stripe -grid core -layer $supply_horizontal -width $supply_strap_width -
     -offset [expr {$supply_strap_pitch / 4.0}] -extend_to_boundary
 add_pdn_stripe -grid core -layer $supply_vertical -width $supply_strap_width -pitch $supply_strap_pitch \
     -offset [expr {$supply_strap_pitch / 4.0}] -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $supply_strap_pitch \
+    -offset [expr {$supply_strap_pitch / 4.0}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Space the upper vias as the rule deck asks
 # Stock via arrays stand 34 nm apart on V6, where 45 nm are needed, and crowd V8.
-add_pdn_connect -grid core -layers [list M6 $supply_vertical] -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers [list M7 $supply_horizontal] -cut_pitch 0.114
 add_pdn_connect -grid core -layers $supply_layers -cut_pitch 0.114
 
 # Join the macro supply pins
