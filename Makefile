@@ -107,3 +107,21 @@ bench-signoff:
 
 early-signoff: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early
+
+# Sign-off: every level from a clean checkout to GDS, the sign-off command, and the
+# project's own checks of what the command does not measure. Routing adds buffers, so
+# the final utilization is held only loosely here; the starting 54% is held by the
+# floorplan check.
+UTILIZATION_MAX ?= 60
+
+.PHONY: signoff own-checks
+
+signoff: synth routed check-floorplan own-checks
+	signoff run $(SIGNOFF_CONFIG) -j 8
+
+own-checks: routed
+	$(MAKE) vt-check VT_NETLIST=build/layout/final.def
+	$(MAKE) fourstate
+	$(MAKE) scan-shift
+	$(MAKE) clock-check
+	$(MAKE) utilization UTILIZATION_MAX=$(UTILIZATION_MAX)
