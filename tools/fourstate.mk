@@ -5,7 +5,7 @@ FOURSTATE_LAYOUT_DIR ?= $(or $(LAYOUT_DIR),build/layout)
 SCAN_CHAINS ?= $(FOURSTATE_LAYOUT_DIR)/scan_chains.txt
 
 # The latest stitched layout: routed, then clock tree, then placed
-SCAN_LAYOUT ?= $(firstword $(wildcard $(addprefix $(FOURSTATE_LAYOUT_DIR)/,6_final.def 5_route.def 4_cts.def 3_place.def)))
+SCAN_LAYOUT ?= $(firstword $(wildcard $(addprefix $(FOURSTATE_LAYOUT_DIR)/,final.def 4_cts.def 3_place.def)))
 
 .PHONY: fourstate fourstate-fault scan-shift scan-shift-fault
 
