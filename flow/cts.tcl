@@ -158,7 +158,7 @@ foreach entry $macro_clocks {
         error "clock: no free-running tree net to hang macro [$inst getName] on"
     }
     set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] clock_macro_$index]
-    set net [odb::dbNet_create $block clock_macro_$index]
+    set net [odb::dbNet_create $block clock_macro_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net
