@@ -43,3 +43,12 @@ OCV and the specification's uncertainty; the commit is that of the RTL and flow 
      - 0.2% of the die
      -
      - 12,174 with macros
+   * - `Routing <03_routing.rst>`_
+     - a18598b
+     - routed, filled, GDS
+     - +61.7 (sign-off +74.7)
+     - 0
+     - +7.3 FF (sign-off +2.3 in shift)
+     - 0
+     - 0 router, deck clean
+     - 12,311 with macros
