@@ -37,3 +37,9 @@ reason = "scan flops and chains are inserted after the floorplan and stitched af
 
 [power]
 workload = "test=workload"
+
+# word-aligned register port
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the register port decodes 32-bit words; bits 1:0 of a byte address are ignored, as the interface specifies"
