@@ -52,3 +52,12 @@ OCV and the specification's uncertainty; the commit is that of the RTL and flow 
      - 0
      - 0 router, deck clean
      - 12,311 with macros
+   * - `Sign-off <04_signoff.rst>`_
+     - 377250a
+     - SIGNOFF PASS
+     - +74.7
+     - 0
+     - +2.3 (shift FF)
+     - 0
+     - 0
+     - 12,311 with macros

@@ -8,35 +8,51 @@ measures the disparity between the halves of every Bayer quad with a running SAD
 by a guided filter. It is implemented in ASAP7 with the RVT and LVT libraries only
 (no SLVT) at 800 MHz, as one flat block of about 33,000 cells and seven SRAM macros.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/final.png)
 
-**Status: not signed off.** The design is placed, with its clock tree built; routing
-and the whole sign-off run are open (see the table and `signoff/pending`).
+**Status: signed off** by `signoff run signoff/cottbus_dpr.toml` (SIGNOFF PASS) on the
+layout built from commit 377250a, with the project's own checks passing; the run
+record is `runs/04_signoff.rst`. The RTL is frozen at commit 377250a: the outline is
+fixed at 216.81 x 108.27 um, and later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Targets
 
+Figures are from the sign-off run on commit 377250a unless the last column says
+otherwise.
+
 | Target | Specification | Measured | From | Status |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup uncertainty 35 ps | placed WNS 0, worst path +118 ps (ideal clocks) | placement, commit 8c3d5ea | open until routed sign-off |
-| Hold at FF | uncertainty 8 ps | +11 ps after the tree (estimated wires) | clock tree, commit 8c3d5ea | open until routed sign-off |
-| Register clock | core / 2, synchronous | generated clock on the divider's gate | constraints | met by construction |
-| Insertion delay | 350 ps (clk), 420 ps (reg_clk) | 237 to 257 ps on clk, estimated wires | clock tree, commit 8c3d5ea | open until routed |
-| Skew | 80 ps | 20.8 ps at registers, 78.7 ps with SRAM clock pins | clock tree, commit 8c3d5ea | open until routed |
-| Port budgets | in 500 ps / out 600 ps pixel, 1.1 / 1.2 ns AXI | in the constraints; early sign-off passes | constraints | open until routed |
-| Scan | 8 balanced chains, shift at 100 MHz | 8 chains of 929 to 930 flops; shift simulation passes | placement | met |
-| Outline | 2:1 at 54% starting utilization | 216.81 x 108.27 um at 54.06% | floorplan | met |
-| Layers | signals M1 to M7, supply M8 and M9 | in the flow settings; floorplan check passes | placement | open until routed |
-| Static IR drop | 2% per rail | not run | | open |
-| Vt mix | no SLVT, RVT at least 30% of logic cells | 0 SLVT, 80.3% RVT (synthesis); 77.6% (placed) | synthesis and placement | met so far |
-| Throughput | at least 1,995 pixels per 1,000 cycles | 2,000 | bench `workload`, commit 5cbc745 | met |
-| Latency | two lines plus at most 40 cycles | two lines plus 31 cycles, every row | bench `workload`, commit 5cbc745 | met |
-| Size | about 50,000 cells (estimate) | 33,129 cells at 17 candidates, the range's top | synthesis, commit 5cbc745 | corrected, not padded |
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.25 ns, setup uncertainty 35 ps | setup slack +74.7 ps (func SS) | sign-off `slack` | met |
+| Hold at FF | uncertainty 8 ps | hold slack +7.2 ps (func FF), +2.3 ps (shift FF) | sign-off `slack` | met, thin in shift |
+| Register clock | core / 2, synchronous | generated clock on the divider's gate, edges 2.5 ns apart from reset | constraints, bench `reset` | met |
+| Insertion delay | 350 ps (clk), 420 ps (reg_clk) | 241.5 ps max on clk, 239.8 ps on reg_clk, SS | own clock script | met |
+| Skew | 80 ps | 22.6 ps (own script, SS); 21.0 ps (sign-off) | own clock script, sign-off `clocks` | met |
+| Port registers against mean arrival | 30 ps | 10.5 ps | own clock script | met |
+| Port budgets | in 500 ps / out 600 ps pixel, 1.1 / 1.2 ns AXI | in the constraints, held by sign-off `sdc` | sign-off `sdc`, `slack` | met |
+| Scan | 8 balanced chains, shift at 100 MHz | 8 chains of 929 to 930 flops; shift simulation of every chain passes on the routed netlist | own scan-shift script | met |
+| Outline | 2:1 at 54% starting utilization | 216.81 x 108.27 um at 54.06%; 56.2% routed | floorplan, sign-off `placement` | met |
+| Layers | signals M1 to M7, supply M8 and M9 | no signal wire above M7 | sign-off `routing` | met |
+| Static IR drop | 2% per rail | 1.23% (8.6 mV) worst rail, macros at 3 and 5 mW | sign-off `ir` | met (estimate: typical-only SRAM views) |
+| Power | | 56.4 mW on the workload at TT | sign-off `power` | estimate |
+| DRC and LVS | kit deck, no class beyond a stock block's | 0 violations; LVS clean | sign-off `drc`, `lvs` | met |
+| Vt mix | no SLVT, RVT at least 30% of logic cells | 0 SLVT, 87.8% RVT, 12.2% LVT of 36,498 logic cells | own Vt script on the final DEF | met |
+| Throughput | at least 1,995 pixels per 1,000 cycles | 2,000 | bench `workload` | met |
+| Latency | two lines plus at most 40 cycles | two lines plus 31 cycles, every row | bench `workload` | met |
+| Verification | bench, coverage 90%, mutants | bench, gate simulation, coverage and mutants (27 of 30, 20 of 20 control) pass | sign-off `bench`, `gatesim`, `coverage`, `mutants` | met |
+| Size | about 50,000 cells (estimate) | 33,122 cells at 17 candidates, the range's top | synthesis | corrected, not padded |
 
-Final Vt mix: to be stated from the signed-off netlist; at placement 77.6% RVT,
-22.4% LVT, no SLVT.
+**Final Vt mix:** 32,046 RVT (87.8%) and 4,452 LVT (12.2%) of 36,498 logic cells, no
+SLVT cell; 3,757 taps and the filler cells are counted apart.
 
 Flat timing across a hierarchy does not apply: the block is hardened as one flat
 level with no partitions, and its sign-off timing is already flat.
+
+Three mutants survive that no test at the ports can see: the disparity value stored
+in the line-buffer words is never read back to an output, the reset of one SRAM
+wrapper's read flag is overwritten within the 8-cycle reset, and the reset value of a
+search window mark is shifted out before any output row exists. They are listed in
+`runs/04_signoff.rst`.
 
 ## Using the repository
 
