@@ -37,6 +37,9 @@ endef
 platform:
 	python3 flow/platform.py --out $(PLATFORM_DIR)
 
+$(PLATFORM_DIR)/platform.tcl $(PLATFORM_DIR)/manifest.json: flow/platform.py
+	python3 flow/platform.py --out $(PLATFORM_DIR)
+
 # Synthesis
 synth: $(SYNTH_DIR)/synth.done
 	@echo "synth: $(SYNTH_NETLIST), reports in $(SYNTH_DIR)"
@@ -86,7 +89,7 @@ include tools/layout.mk
 include tools/fourstate.mk
 include scripts/checks.mk
 
-# Continuous integration: the bench and mutants, the flow through placement, equivalence
+# Continuous integration: the bench, coverage and mutants, the flow through placement, equivalence
 # of the placed netlist, the early sign-off of the placed layout and the own checks
 PLACED_DEF := build/layout/3_place.def
 PLACED_NETLIST := build/layout/3_place.v
@@ -103,7 +106,7 @@ model-test:
 	python3 -m unittest model/test_model.py
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 early-signoff: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early
