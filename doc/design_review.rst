@@ -56,14 +56,16 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - Budget re-derived (about 940 ps of logic); stages sized at 750 ps, 650 ps into
        an SRAM; placed WNS within 5% of the period, at or above zero before detailed
        routing.
-     - Run record of placed timing at the slow corner
+     - Run records Placement on the designed floorplan (placed worst path +118 ps) and
+       Clock tree, routing and the timing sign-off (+74.7 ps at sign-off)
    * - 6
      - A hand-built trunk with many clock gates reached 84 ps of skew, and insertion to
        the east is 300 to 340 ps against 350.
      - serious
      - The tree builder builds the whole tree with designed settings; compact die;
        insertion budget per tree level.
-     - Run record of the clock tree, and the project's clock script at every corner
+     - Run record Clock tree, routing and the timing sign-off: insertion at most
+       241.5 ps, skew 22.6 ps at every corner, by the project's clock script
    * - 7
      - A tree within 80 ps of skew can still put west input registers 66 ps before the
        mean, failing the port-register window; reset flops fed from ``rst_n`` are port
@@ -71,7 +73,8 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - serious
      - Port registers within 30 ps of the mean at every corner; ``rst_n`` registered
        once at its pin.
-     - The project's clock script and sign-off's ``clocks`` check
+     - The project's clock script (port registers within 10.5 ps of the mean) and
+       sign-off's ``clocks`` check, both passing
    * - 8
      - The last 16 sensor columns need point 512; a first column plus width over 8,192
        wraps.
@@ -82,7 +85,7 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - The SRAM clock pins could be read as hanging on ``reg_clk``.
      - minor
      - SRAM clock pins are sinks of the ``clk`` tree.
-     - Clock tree report
+     - The project's clock script lists every macro clock pin on ``clk``
    * - 10
      - A table access in the cycle after the frame's last beat collides with that
        beat's table read.
@@ -123,7 +126,7 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - minor
      - Estimates replaced by the first synthesis; size corrected, not padded; register
        block under the tables.
-     - Run record of the first synthesis
+     - Run record First synthesis and the candidate count
    * - 16
      - Out of reset, the register port and an AXI master released by ``rst_n`` saw
        ``reg_clk`` edges 1.25 ns apart, so the first AXI input could be captured after
