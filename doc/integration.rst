@@ -50,7 +50,37 @@ frame start takes it, and ``COMMIT_PENDING`` falls.
 Pins
 ----
 
-The pin order file (``build/layout/pin_order.txt``, written by the floorplan step)
-lists every pin with its edge and position. Pixel inputs are on the west edge, pixel
-outputs on the east edge, both in bit order; the clock, reset, register port and scan
-pins are on the south edge, the clock at the south-west corner.
+``make handoff`` writes the pin order file (``build/handoff/cottbus_dpr.pin_order``)
+with every pin's edge and position. Pixel inputs are on the west edge, pixel outputs
+on the east edge, both in bit order; the clock, reset, register port and scan pins are
+on the south edge, the clock at the south-west corner.
+
+Hand-off views
+--------------
+
+``make handoff`` builds, in ``build/handoff/``, the routed GDS, the block LEF, one
+Liberty timing view for each of SS, TT and FF (each written in a session with that
+corner alone, from constraints without the driving cells), the routed netlist, the
+SPEF and the SDC of both modes.
+
+Supply
+------
+
+The block's supply pins are its M9 straps, VDD and VSS, 1.6 um wide at a 20 um pitch
+across the whole block. Connect the SoC grid to every strap. The block was checked
+against these figures at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Macro power at full activity
+     - 3 mW for each 256x64, 5 mW for each 256x128
+   * - Block power on the workload, TT
+     - 56.4 mW (estimate)
+   * - Static IR drop inside the block, fed over every M9 strap
+     - 1.23% (8.6 mV) on the worse rail, against 2%
+
+The drop inside the block adds to the SoC grid's own drop up to the M9 straps, so the
+SoC's share of the 2% budget is what is left, about 0.7%.
