@@ -13,7 +13,20 @@ figures yet. An earlier run stopped in the netlist reader, because the clock tre
 named a buffer and its output net alike (``clock_macro_0``); the nets were renamed and
 the layout rebuilt from the tree, with identical timing.
 
-Verdict lines of the passing run:
+``make signoff`` was then run from a clean checkout of commit 97df8b8 (no build
+folder, an empty home folder). It rebuilt the platform, synthesis and every layout
+stage to GDS, ran the project's own checks and the whole sign-off run, and ended in
+SIGNOFF PASS with 29 checks passed, the figure record included, in 13 minutes 53
+seconds. Its own checks printed::
+
+    vt_mix: PASS, no SLVT cell, RVT 80.3% of 33122 logic cells      (synthesized)
+    vt_mix: PASS, no SLVT cell, RVT 87.8% of 36498 logic cells      (routed)
+    fourstate: PASS
+    scan_shift: PASS
+    clock_check: PASS
+    utilization: PASS, 55.7% of the core (bound 60.0%)
+
+Verdict lines of the recording run:
 
 ::
 

@@ -11,8 +11,9 @@ by a guided filter. It is implemented in ASAP7 with the RVT and LVT libraries on
 ![routed layout](runs/final.png)
 
 **Status: signed off** by `signoff run signoff/cottbus_dpr.toml` (SIGNOFF PASS) on the
-layout built from commit 377250a, with the project's own checks passing; the run
-record is `runs/04_signoff.rst`. The RTL is frozen at commit 377250a: the outline is
+layout built from commit 377250a, and again by `make signoff` from a clean checkout of
+commit 97df8b8 (SIGNOFF PASS, every own check passing, 14 minutes); the run record is
+`runs/04_signoff.rst`. The RTL is frozen at commit 377250a: the outline is
 fixed at 216.81 x 108.27 um, and later RTL changes need a reason from a report, a
 review or a failing test.
 
