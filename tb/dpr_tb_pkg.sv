@@ -70,7 +70,7 @@ package dpr_tb_pkg;
     logic [1:0] bresp;
     logic [1:0] rresp;
     logic [31:0] rdata;
-    longint issue_cycle;
+    longint request_cycle;
     longint aw_cycle;
     longint ar_cycle;
     longint b_cycle;
@@ -681,7 +681,7 @@ package dpr_tb_pkg;
         master_result.bresp = 2'bxx;
         master_result.rresp = 2'bxx;
         master_result.rdata = 'x;
-        master_result.issue_cycle = cycle;
+        master_result.request_cycle = cycle;
         master_result.aw_cycle = -1;
         master_result.ar_cycle = -1;
         master_result.b_cycle = -1;
@@ -2306,7 +2306,7 @@ package dpr_tb_pkg;
       wait_cycles(delay);
       while ((!record_done[index] || cycle < record_last_out_cycle[index] + 12) && cycle < deadline) begin
         transfer(TRANSFER_READ, 12'h0, 32'h0, 4'h0, ADDR_STATUS, result);
-        presented.push_back(result.issue_cycle + 1);
+        presented.push_back(result.request_cycle + 1);
         answered.push_back(result.r_cycle);
         values.push_back(result.rdata);
       end
@@ -2623,9 +2623,9 @@ package dpr_tb_pkg;
       if (result.rresp != OKAY || result.rdata != ID_VALUE)
         fail($sformatf("reset %s: first read of ID returned %s with 0x%08h", when,
                        response_name(result.rresp), result.rdata));
-      if (result.issue_cycle != release_cycle)
+      if (result.request_cycle != release_cycle)
         fail($sformatf("reset %s: bench presented the first read %0d cycles after e1", when,
-                       result.issue_cycle - release_cycle));
+                       result.request_cycle - release_cycle));
       if (result.ar_cycle < release_cycle + 4)
         fail($sformatf("reset %s: read accepted at e%0d, before e5", when,
                        result.ar_cycle - release_cycle + 1));

@@ -66,7 +66,8 @@ through placement with the floorplan and scan-plan check, the early sign-off of 
 placed layout, equivalence of the placed netlist with the RTL and the Vt check, and
 the bad-input runs of the project's own checks.
 
-Other targets: `make synth`, `make equiv`, `make place`, `make cts`, `make
+Other targets: `make signoff` (every level to GDS, the sign-off run and the own
+checks), `make routed`, `make handoff`, `make synth`, `make equiv`, `make place`, `make cts`, `make
 fourstate`, `make scan-shift`, `make clock-check`, `make vt-check`.
 
 `build/` holds every result; it is never committed. Each stage reruns when the
