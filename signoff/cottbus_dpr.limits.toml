@@ -93,3 +93,9 @@ min = 1995
 [[goal]]
 figure = "bench_latency_excess_cycles"
 max = 40
+
+# outline fixed at RTL freeze: 216.81 x 108.27 um, 2:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 23470
+max = 23478
