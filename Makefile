@@ -86,6 +86,7 @@ vt-check-bad:
 # Layout stages, own checks of the layout and the simulations of the four-state and
 # scan checks
 include tools/layout.mk
+include tools/handoff.mk
 include tools/fourstate.mk
 include scripts/checks.mk
 
