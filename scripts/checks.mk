@@ -34,3 +34,24 @@ utilization-fail:
 	else \
 		echo "utilization-fail: the low bound was not refused"; exit 1; \
 	fi
+
+# Clock wire rule on the trunk of the routed layout
+CLOCK_WIRES_LEFS ?= $(wildcard $(or $(PLATFORM_DIR),build/platform)/lef/*.lef)
+CLOCK_WIRES = python3 scripts/clock_wires.py
+
+.PHONY: clock-wires clock-wires-bad
+
+clock-wires:
+	$(CLOCK_WIRES) $(ROUTED_DEF) --lef $(CLOCK_WIRES_LEFS)
+
+# Expect the check to refuse a trunk segment drawn under the rule's width
+clock-wires-bad:
+	@mkdir -p build
+	@$(CLOCK_WIRES) tests/cases/clock_wires_bad.def --rule clock_wide --lef $(CLOCK_WIRES_LEFS) \
+		> build/clock_wires_bad.log 2>&1; \
+	status=$$?; cat build/clock_wires_bad.log; \
+	if [ $$status -eq 1 ] && grep -q "FAIL .* in 1 net is under rule clock_wide (10.7 um under its width)" build/clock_wires_bad.log; then \
+		echo "clock-wires-bad: refused as expected"; \
+	else \
+		echo "clock-wires-bad: the narrow trunk segment was not refused"; exit 1; \
+	fi
