@@ -7,6 +7,7 @@ LAYOUT_NETLIST_STAMP ?= $(if $(SYNTH_DIR),$(SYNTH_DIR)/synth.done,$(LAYOUT_NETLI
 LAYOUT_SDC ?= $(or $(FLOW_SDC),constraints/cottbus_dpr_flow.sdc)
 LAYOUT_PLATFORM ?= $(or $(PLATFORM_DIR),build/platform)/platform.tcl
 LAYOUT_SETTINGS := flow/config.tcl flow/libraries.tcl $(LAYOUT_PLATFORM)
+LAYOUT_MODES := flow/modes.tcl constraints/cottbus_dpr_func.sdc constraints/cottbus_dpr_shift.sdc $(LAYOUT_SDC)
 LAYOUT_LEFS = $(wildcard $(dir $(LAYOUT_PLATFORM))lef/*.lef)
 LAYOUT_ENV = NETLIST_FILE=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
 	LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PLATFORM_DIR=$(abspath $(dir $(LAYOUT_PLATFORM)))
@@ -19,7 +20,7 @@ define layout_stage
 		{ tail -n 30 $(LAYOUT_DIR)/logs/$(2).log; echo "layout: $(2) failed, see $(LAYOUT_DIR)/logs/$(2).log"; exit 1; }
 endef
 
-.PHONY: layout floorplan place cts layout-picture check-floorplan check-floorplan-bad
+.PHONY: layout floorplan place cts layout-picture check-floorplan check-floorplan-bad check-floorplan-outline-bad
 
 layout: place layout-picture check-floorplan
 
@@ -34,10 +35,10 @@ $(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/scan_insert.tcl $(LAYOUT_
 $(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb
 	$(call layout_stage,flow/pdn.tcl,2_pdn)
 
-$(LAYOUT_DIR)/3_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/constraints.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/2_pdn.odb
+$(LAYOUT_DIR)/3_place.odb: flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_MODES) $(LAYOUT_DIR)/2_pdn.odb
 	$(call layout_stage,flow/place.tcl,3_place)
 
-$(LAYOUT_DIR)/4_cts.odb: flow/cts.tcl flow/constraints.tcl $(LAYOUT_SDC) $(LAYOUT_DIR)/3_place.odb
+$(LAYOUT_DIR)/4_cts.odb: flow/cts.tcl $(LAYOUT_MODES) $(LAYOUT_DIR)/3_place.odb
 	$(call layout_stage,flow/cts.tcl,4_cts)
 
 $(LAYOUT_DIR)/placed.png: flow/picture.tcl $(LAYOUT_DIR)/3_place.odb
@@ -62,8 +63,20 @@ check-floorplan-bad: $(LAYOUT_DIR)/3_place.odb
 		echo "check-floorplan-bad: the bad settings were not refused"; exit 1; \
 	fi
 
+# Expect the check to refuse a floorplan whose die differs from the frozen outline
+check-floorplan-outline-bad: $(LAYOUT_DIR)/3_place.odb
+	@python3 scripts/check_floorplan.py --floorplan-def tests/cases/floorplan_other_die.def \
+		--placed-def $(LAYOUT_DIR)/3_place.def --chains $(LAYOUT_DIR)/scan_chains.txt --lef $(LAYOUT_LEFS) \
+		--settings flow/config.tcl > $(LAYOUT_DIR)/logs/check_floorplan_outline_bad.log 2>&1; \
+	status=$$?; grep "FAIL outline" $(LAYOUT_DIR)/logs/check_floorplan_outline_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "FAIL outline" $(LAYOUT_DIR)/logs/check_floorplan_outline_bad.log; then \
+		echo "check-floorplan-outline-bad: refused as expected"; \
+	else \
+		echo "check-floorplan-outline-bad: the other die was not refused"; exit 1; \
+	fi
+
 # Routing, ECO, GDS and hand-off views
-ROUTING_SETTINGS := flow/corners.tcl flow/routing.tcl flow/constraints.tcl $(LAYOUT_SDC)
+ROUTING_SETTINGS := flow/routing.tcl $(LAYOUT_MODES)
 GDS_MERGE = $(LAYOUT_ENV) klayout -zz -r flow/gds_merge.py
 
 .PHONY: route eco gds final-picture routed
