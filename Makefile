@@ -90,6 +90,9 @@ include tools/handoff.mk
 include tools/fourstate.mk
 include scripts/checks.mk
 
+# Bench with the line-buffer probe
+include tb/bench.mk
+
 # Continuous integration: the bench, coverage and mutants, the flow through placement, equivalence
 # of the placed netlist, the early sign-off of the placed layout and the own checks
 PLACED_DEF := build/layout/3_place.def
@@ -98,7 +101,7 @@ SIGNOFF_CONFIG := signoff/cottbus_dpr.toml
 
 .PHONY: ci model-test bench-signoff early-signoff
 
-ci: model-test bench-signoff vt-check-bad layout check-floorplan-bad early-signoff
+ci: model-test bench-signoff vt-check-bad layout check-floorplan-bad check-floorplan-outline-bad early-signoff
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) vt-check VT_NETLIST=$(PLACED_DEF)
 	@echo "ci: every check passed"

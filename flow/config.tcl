@@ -45,9 +45,10 @@ set tap_master TAPCELL_ASAP7_75t_R
 set dont_use_cells $platform_dont_use
 
 # Floorplan
-set core_utilization 54.0
-set die_aspect_ratio 0.5
-set core_margin 2.16
+# The outline was frozen at RTL freeze, where the SoC floorplan reserves it. The plan
+# derives it from the scan netlist's area at 54% starting utilization and a 2:1 aspect.
+set die_area {0 0 216.81 108.27}
+set core_area {2.16 2.16 214.65 106.11}
 set macro_halo 1.08
 set macro_channel 12.0
 set macro_channel_min 10.0

@@ -39,29 +39,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
 
-# Size the die
-# The core holds cells and macros at the planned utilization. The die keeps the aspect ratio,
-# and its width solves (width - 2 margin) (ratio width - 2 margin) = core area.
-set core_needed [expr {($cell_area + $macro_area) / ($core_utilization / 100.0)}]
-set margin $core_margin
-set ratio $die_aspect_ratio
-set die_width [expr {($margin * (1.0 + $ratio) + sqrt(pow($margin * (1.0 + $ratio), 2) \
-    - $ratio * (4.0 * $margin * $margin - $core_needed))) / $ratio}]
-set core_sites [expr {round(($die_width - 2.0 * $margin) / $site_width)}]
-set core_rows [expr {round(($die_width * $die_aspect_ratio - 2.0 * $margin) / $row_height)}]
-set core_width [expr {$core_sites * $site_width}]
-set core_height [expr {$core_rows * $row_height}]
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set core_llx $margin
-set core_lly $margin
-set core_urx [expr {$margin + $core_width}]
-set core_ury [expr {$margin + $core_height}]
-initialize_floorplan -site $site_name \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_llx $core_lly $core_urx $core_ury]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.2f%%" \
-    $die_width $die_height $core_width $core_height $cell_area $macro_area \
+# Lay out the frozen outline
+lassign $die_area die_llx die_lly die_urx die_ury
+lassign $core_area core_llx core_lly core_urx core_ury
+set die_width [expr {$die_urx - $die_llx}]
+set die_height [expr {$die_ury - $die_lly}]
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+initialize_floorplan -site $site_name -die_area $die_area -core_area $core_area
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2" \
+    $die_width $die_height $core_width $core_height $cell_area $macro_area]
+puts [format "floorplan: starting utilization %.2f%% of the frozen core" \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Make the routing tracks

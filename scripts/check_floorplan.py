@@ -10,6 +10,10 @@ MACRO_ORDER = ["table_even", "table_odd", "row_0", "row_1", "row_2", "row_3", "r
 SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
 EDGE_TOLERANCE = 0.5
 
+# Outline frozen at RTL freeze, in um
+FROZEN_DIE = (0.0, 0.0, 216.81, 108.27)
+FROZEN_CORE = (2.16, 2.16, 214.65, 106.11)
+
 
 class Report:
     def __init__(self):
@@ -109,6 +113,10 @@ def core_box(design):
             max(row[2] for row in rows), max(row[1] for row in rows) + row_height)
 
 
+def same_box(box, frozen):
+    return len(box) == 4 and all(round(a * 1000) == round(b * 1000) for a, b in zip(box, frozen))
+
+
 def check_settings(report, settings):
     print("check_floorplan: settings", flush=True)
     bottom = settings.get("signal_bottom_layer", ["?"])[0]
@@ -119,10 +127,10 @@ def check_settings(report, settings):
     report.result("supply layers", supply == ["M8", "M9"]
                   and settings.get("supply_pin_layer") == ["M9"],
                   f"supply on {' '.join(supply)}, pins on {' '.join(settings.get('supply_pin_layer', []))}")
-    utilization = float(settings.get("core_utilization", ["0"])[0])
-    aspect = float(settings.get("die_aspect_ratio", ["0"])[0])
-    report.result("outline settings", utilization == 54.0 and aspect == 0.5,
-                  f"utilization {utilization} %, height over width {aspect}")
+    die = tuple(float(word) for word in settings.get("die_area", []))
+    core = tuple(float(word) for word in settings.get("core_area", []))
+    report.result("outline settings", same_box(die, FROZEN_DIE) and same_box(core, FROZEN_CORE),
+                  f"die {die}, core {core}, frozen die {FROZEN_DIE}, core {FROZEN_CORE}")
     report.result("chain count setting", settings.get("scan_chain_count") == ["8"],
                   f"{' '.join(settings.get('scan_chain_count', []))} chains")
     threads = int(settings.get("thread_count", ["0"])[0])
@@ -134,9 +142,12 @@ def check_floorplan(report, design, sizes):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     ratio = width / height
-    report.result("outline", abs(ratio - 2.0) <= 0.02,
-                  f"die {width:.3f} x {height:.3f} um, aspect {ratio:.3f}, long side east-west")
+    report.result("outline", same_box(tuple(die), FROZEN_DIE) and abs(ratio - 2.0) <= 0.02,
+                  f"die {width:.3f} x {height:.3f} um at ({die[0]:.3f}, {die[1]:.3f}), aspect {ratio:.3f}, "
+                  f"frozen {FROZEN_DIE[2]:.3f} x {FROZEN_DIE[3]:.3f} um")
     x0, y0, x1, y1 = core_box(design)
+    report.result("core", same_box((x0, y0, x1, y1), FROZEN_CORE),
+                  f"core rows span ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}) um, frozen {FROZEN_CORE}")
     area = 0.0
     missing = set()
     for master, _ in design["components"].values():
