@@ -1,9 +1,10 @@
 # Clock tree
 
 source [file join [file dirname [info script]] config.tcl]
-source $root_dir/flow/libraries.tcl
+source $root_dir/flow/modes.tcl
 read_db $layout_dir/3_place.odb
-source $root_dir/flow/constraints.tcl
+set_wire_values
+read_mode_constraints
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -175,12 +176,12 @@ report_cts -out_file $report_dir/cts.rpt
 
 # Time the ports against the built tree
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_mode_constraints
 report_clock_skew > $report_dir/cts_skew.rpt
+report_scene_timing cts_before_repair
 
-# Repair setup, then hold with a margin
+# Repair setup, then hold with a margin, in both modes at both corners
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -188,10 +189,7 @@ check_placement -verbose
 
 # Report timing with the tree
 estimate_parasitics -placement
-report_wns > $report_dir/cts_wns.rpt
-report_tns >> $report_dir/cts_wns.rpt
-report_worst_slack -max >> $report_dir/cts_wns.rpt
-report_worst_slack -min >> $report_dir/cts_wns.rpt
+report_scene_timing cts
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew capacitance fanout} -digits 1 > $report_dir/cts_paths.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
@@ -205,9 +203,6 @@ foreach entry $macro_clocks {
         >> $report_dir/cts_macro_clocks.rpt
 }
 report_design_area > $report_dir/cts_area.rpt
-report_wns
-report_tns
-report_worst_slack -min
 
 write_db $layout_dir/4_cts.odb
 write_def $layout_dir/4_cts.def

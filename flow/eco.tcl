@@ -1,26 +1,22 @@
 # Timing ECO on the routed design
 
 source [file join [file dirname [info script]] config.tcl]
-source $root_dir/flow/corners.tcl
+source $root_dir/flow/modes.tcl
 source $root_dir/flow/routing.tcl
 read_db $layout_dir/final.odb
-set ::clock_tree_built 1
-source $root_dir/flow/constraints.tcl
-set_propagated_clock [all_clocks]
+set_wire_values
 
 set block [ord::get_db_block]
 set report_dir $layout_dir/reports
 file mkdir $report_dir
 
-# Time each corner on its extracted wires
-foreach corner $corner_names {
-    set spef $layout_dir/final_$corner.spef
-    if {![file exists $spef]} {
-        error "eco: no parasitics $spef for corner $corner"
-    }
-    read_spef -corner $corner $spef
-}
-report_corner_timing eco_before
+# Time each mode and corner on the extracted wires
+# The parasitics come first, so that the port budgets count from the mean clock arrival
+# on these wires, as at sign-off.
+read_scene_parasitics $layout_dir/final
+set ::clock_tree_built 1
+read_mode_constraints
+report_scene_timing eco_before
 
 # Repair setup, hold and limits where any fails
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -38,6 +34,6 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_count > 0} {
     write_db $layout_dir/final.odb
     write_def $layout_dir/final.def
     write_verilog -remove_cells $physical_masters $layout_dir/final.v
-    report_corner_timing eco
+    report_scene_timing eco
 }
 report_design_area

@@ -1,9 +1,10 @@
 # Placement
 
 source [file join [file dirname [info script]] config.tcl]
-source $root_dir/flow/libraries.tcl
+source $root_dir/flow/modes.tcl
 read_db $layout_dir/2_pdn.odb
-source $root_dir/flow/constraints.tcl
+set_wire_values
+read_mode_constraints
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -86,19 +87,14 @@ if {[llength $open_supplies] > 0} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Report timing at the slow corner
+# Report timing in both modes
 estimate_parasitics -placement
-report_wns > $report_dir/place_wns.rpt
-report_tns > $report_dir/place_tns.rpt
-report_worst_slack -max >> $report_dir/place_wns.rpt
-report_worst_slack -min >> $report_dir/place_wns.rpt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+report_scene_timing place
+report_checks -path_delay max -scenes func_SS -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew capacitance fanout} -digits 1 > $report_dir/place_paths.rpt
-report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end \
+report_checks -path_delay max -scenes func_SS -group_path_count 200 -endpoint_path_count 1 -format end \
     > $report_dir/place_endpoints.rpt
 report_design_area > $report_dir/place_area.rpt
-report_wns
-report_tns
 report_design_area
 
 # Report the fanout of the scan enable tree
@@ -122,6 +118,4 @@ write_verilog $layout_dir/3_place.v
 # Route globally to judge congestion
 global_route -congestion_report_file $report_dir/place_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
-report_wns > $report_dir/place_grt_wns.rpt
-report_tns >> $report_dir/place_grt_wns.rpt
-report_worst_slack -max >> $report_dir/place_grt_wns.rpt
+report_scene_timing place_grt

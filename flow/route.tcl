@@ -1,12 +1,13 @@
 # Routing
 
 source [file join [file dirname [info script]] config.tcl]
-source $root_dir/flow/corners.tcl
+source $root_dir/flow/modes.tcl
 source $root_dir/flow/routing.tcl
 read_db $layout_dir/4_cts.odb
+set_wire_values
 set ::clock_tree_built 1
-source $root_dir/flow/constraints.tcl
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_mode_constraints
 
 set block [ord::get_db_block]
 set report_dir $layout_dir/reports
@@ -21,18 +22,18 @@ set_global_routing_layer_adjustment $signal_bottom_layer-$signal_top_layer 0.20
 # Route globally, stopping on overflow
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_corner_timing grt_before_repair
+report_scene_timing grt_before_repair
 
 # Repair slew, setup and hold on the global routes
-# Hold is repaired at both corners, so the fast-corner misses into the SRAMs and the
-# register port are mended here rather than after detailed routing.
+# Hold is repaired in both modes at both corners, so the fast-corner misses into the SRAMs
+# and the register port are mended here rather than after detailed routing.
 global_route -start_incremental
 repair_timing_and_limits
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
-report_corner_timing grt
+report_scene_timing grt
 
 # Stop before detailed routing on a setup miss beyond 2% of the core period
 # Global-route estimates read a little pessimistic against extraction, so a smaller
@@ -71,8 +72,8 @@ write_def $layout_dir/final.def
 write_verilog -remove_cells $physical_masters $layout_dir/final.v
 
 # Extract and time both corners
-extract_corners $layout_dir/final
-report_corner_timing route
+extract_scenes $layout_dir/final
+report_scene_timing route
 report_design_area > $report_dir/route_area.rpt
 report_cell_usage > $report_dir/route_cells.rpt
 report_design_area

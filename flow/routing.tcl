@@ -26,19 +26,6 @@ proc repair_timing_and_limits {} {
     repair_timing -hold -hold_margin $::hold_margin
 }
 
-# Extract, write one SPEF per corner and read each back for its corner
-proc extract_corners {prefix} {
-    set rules [platform_file rcx_patterns.rules]
-    define_process_corner -ext_model_index 0 $rules
-    extract_parasitics -ext_model_file $rules
-    foreach corner $::corner_names {
-        write_spef ${prefix}_$corner.spef
-    }
-    foreach corner $::corner_names {
-        read_spef -corner $corner ${prefix}_$corner.spef
-    }
-}
-
 # Record each cell's master and place, and each net's pins
 proc layout_state {} {
     set cells {}
@@ -135,7 +122,7 @@ proc repair_routed {stage} {
     write_db $::layout_dir/final.odb
     write_def $::layout_dir/final.def
     write_verilog -remove_cells $::physical_masters $::layout_dir/final.v
-    extract_corners $::layout_dir/final
-    report_corner_timing $stage
+    extract_scenes $::layout_dir/final
+    report_scene_timing $stage
     return $violations
 }
