@@ -65,6 +65,14 @@ package dpr_tb_pkg;
   localparam int ERROR_LIMIT = 40;
   localparam logic [63:0] SENTINEL = 64'hFEED_0000_0000_0000;
 
+  // line-buffer word and the following of its writes
+  localparam int DISPARITY_LSB = 52;
+  localparam int STORE_OFF = 0;
+  localparam int STORE_ARMED = 1;
+  localparam int STORE_FOLLOWING = 2;
+  localparam int STORE_DONE = 3;
+  localparam int STORE_DROPPED = 4;
+
   typedef struct packed {
     int status;
     logic [1:0] bresp;
@@ -167,15 +175,25 @@ package dpr_tb_pkg;
   logic [127:0] case_table [MAX_CASES][TABLE_POINTS];
   logic [47:0] case_input [MAX_CASES][MAX_BEATS];
   logic [35:0] case_expected [MAX_CASES][MAX_BEATS];
+  logic [4:0] case_disparity [MAX_CASES][MAX_BEATS / 2];
   int case_first_column [MAX_CASES];
   int case_width [MAX_CASES];
   int case_height [MAX_CASES];
   int case_pairs [MAX_CASES];
   int case_beats [MAX_CASES];
 
-  string path_list [4] = '{"config.hex", "table.hex", "input.hex", "expected.hex"};
+  string path_list [5] = '{"config.hex", "table.hex", "input.hex", "expected.hex", "disparity.hex"};
   logic [63:0] scratch_words [MAX_BEATS];
   logic [135:0] scratch_points [TABLE_POINTS];
+
+  // stored disparity check, active when the line-buffer probe is built in
+  int store_probes = 0;
+  int record_store [RECORDS];
+  int store_frame = -1;
+  int store_writes;
+  int store_compared;
+  int store_total;
+  int store_frames;
 
   // reset control
   int reset_left;
@@ -261,6 +279,21 @@ package dpr_tb_pkg;
     endfunction
 
     static function automatic void finish_bench();
+      if (store_probes == 0)
+        $display("stored disparity: not checked, the line-buffer probe is not built in");
+      else begin
+        $display("stored disparity: %0d fields compared, %0d frames followed to the end, %0d probes",
+                 store_total, store_frames, store_probes);
+        if (store_total == 0) begin
+          error_count++;
+          $display("ERROR [cycle %0d] stored disparity: no field was compared", cycle);
+        end
+        if (store_frame >= 0 && record_store[store_frame % RECORDS] == STORE_FOLLOWING) begin
+          error_count++;
+          $display("ERROR [cycle %0d] stored disparity: frame %0d wrote %0d of its %0d line-buffer words by the end of the run",
+                   cycle, store_frame, store_writes, store_words(record_slot[store_frame % RECORDS]));
+        end
+      end
       if (error_count == 0)
         $display("BENCH PASS");
       else
@@ -377,6 +410,20 @@ package dpr_tb_pkg;
         finish_bench();
       for (int i = 0; i < beats; i++)
         case_expected[slot][i] = scratch_words[i][35:0];
+
+      // read the chosen disparity of every quad
+      for (int i = 0; i < beats / 2; i++)
+        scratch_words[i] = SENTINEL;
+      $readmemh({folder, "disparity.hex"}, scratch_words, 0, beats / 2 - 1);
+      if (!words_loaded({folder, "disparity.hex"}, beats / 2))
+        finish_bench();
+      for (int i = 0; i < beats / 2; i++) begin
+        if (scratch_words[i][63:5] != 0) begin
+          fail($sformatf("%sdisparity.hex line %0d does not fit 5 bits", folder, i + 2));
+          finish_bench();
+        end
+        case_disparity[slot][i] = scratch_words[i][4:0];
+      end
 
       // read the shading table
       for (int i = 0; i < TABLE_POINTS; i++)
@@ -836,6 +883,7 @@ package dpr_tb_pkg;
           break;
         end
       end
+      store_drop(id);
     endfunction
 
     static function automatic void monitor_abandon_all(input longint allowed_until);
@@ -846,6 +894,105 @@ package dpr_tb_pkg;
       foreach (expected_frames[i])
         record_abandoned[expected_frames[i] % RECORDS] = 1'b1;
       expected_frames.delete();
+      store_drop(-1);
+    endfunction
+
+    // K of the line-buffer scheme: the result of quad (j, q) is stored at pair q + K
+    static function automatic int search_delay(input int slot);
+      return (int'(case_config[slot][6]) - 1) / 2 + 12;
+    endfunction
+
+    static function automatic int store_words(input int slot);
+      return (case_height[slot] + 2) * case_pairs[slot];
+    endfunction
+
+    // Follow the line-buffer writes of a frame that is sent whole and without errors
+    static function automatic void store_arm(input int id);
+      if (store_probes == 0)
+        return;
+      if (store_frame >= 0) begin
+        fail($sformatf("stored disparity: frame %0d wrote %0d of its %0d line-buffer words before frame %0d started",
+                       store_frame, store_writes, store_words(record_slot[store_frame % RECORDS]), id));
+        record_store[store_frame % RECORDS] = STORE_DROPPED;
+      end
+      store_frame = id;
+      store_writes = 0;
+      store_compared = 0;
+      record_store[id % RECORDS] = STORE_ARMED;
+    endfunction
+
+    // stop following an abandoned frame, or any frame with id -1
+    static function automatic void store_drop(input int id);
+      if (store_frame < 0 || (id >= 0 && store_frame != id))
+        return;
+      record_store[store_frame % RECORDS] = STORE_DROPPED;
+      store_frame = -1;
+    endfunction
+
+    // Called by the probe in every 256x64 macro for each write. The words of a frame
+    // arrive in row order, flush rows included, and every even row r from 2 stores
+    // D((r - 2) / 2, q) at pair q + K.
+    static function automatic void store_write(input logic [7:0] address, input logic [63:0] word);
+      int index;
+      int slot;
+      int pairs;
+      int row;
+      int pair;
+      int quad_row;
+      int quad;
+      logic [4:0] expected;
+      logic [4:0] seen;
+      if (store_frame < 0)
+        return;
+      index = store_frame % RECORDS;
+      slot = record_slot[index];
+      pairs = case_pairs[slot];
+
+      // Skip the beats of an interrupted frame that are still in the pipeline. A pair 0
+      // in row 0 starts the frame again, because one of them may be a pair 0 too.
+      if (record_store[index] == STORE_ARMED || (store_writes < pairs && address == 8'd0)) begin
+        if (address != 8'd0)
+          return;
+        record_store[index] = STORE_FOLLOWING;
+        store_writes = 0;
+      end
+
+      // place the word in the frame
+      row = store_writes / pairs;
+      pair = store_writes % pairs;
+      if (int'(address) != pair) begin
+        fail($sformatf("stored disparity: frame %0d (%s) wrote pair %0d where row %0d pair %0d was due",
+                       store_frame, case_name[slot], address, row, pair));
+        store_drop(store_frame);
+        return;
+      end
+
+      // compare the disparity field
+      if (row % 2 == 0 && row >= 2 && pair >= search_delay(slot)) begin
+        quad_row = row / 2 - 1;
+        quad = pair - search_delay(slot);
+        expected = case_disparity[slot][quad_row * pairs + quad];
+        seen = word[DISPARITY_LSB +: 5];
+        if (seen !== expected) begin
+          error_count++;
+          $error("[cycle %0d] stored disparity: frame %0d (%s) quad row %0d quad %0d, line-buffer row %0d pair %0d: expected %0d, seen %0d",
+                 cycle, store_frame, case_name[slot], quad_row, quad, row, pair,
+                 $signed(expected), $signed(seen));
+          finish_bench();
+        end
+        store_compared++;
+        store_total++;
+      end
+
+      // close the frame after its second flush row
+      store_writes++;
+      if (store_writes == store_words(slot)) begin
+        note($sformatf("stored disparity: frame %0d (%s), all %0d fields match", store_frame,
+                       case_name[slot], store_compared));
+        record_store[index] = STORE_DONE;
+        store_frames++;
+        store_frame = -1;
+      end
     endfunction
 
     static task automatic wait_cycles(input int count);
@@ -1175,6 +1322,7 @@ package dpr_tb_pkg;
       record_done[index] = 1'b0;
       record_abandoned[index] = 1'b0;
       record_allowed[index] = 0;
+      record_store[index] = STORE_OFF;
       record_last_out_cycle[index] = -1;
       record_error_cycle[index] = -1;
       record_longest_period[index] = pairs;
@@ -1201,6 +1349,8 @@ package dpr_tb_pkg;
           sof_driven_frame = id;
           if (expect_output)
             expected_frames.push_back(id);
+          if (expect_output && bad_beat < 0 && sent == beats)
+            store_arm(id);
         end
         if (beat == bad_beat) begin
           record_error_cycle[index] = cycle;
@@ -1258,6 +1408,9 @@ package dpr_tb_pkg;
       else
         note($sformatf("%s: %s %0d x %0d, all %0d output beats match", label, case_name[slot],
                        case_width[slot], case_height[slot], case_beats[slot]));
+      if (record_store[index] == STORE_ARMED || record_store[index] == STORE_FOLLOWING)
+        fail($sformatf("%s: frame %0d (%s) wrote %0d of its %0d line-buffer words", label, id,
+                       case_name[slot], store_frame == id ? store_writes : 0, store_words(slot)));
     endtask
 
     static task automatic run_frame(input int slot, input int gap_mode, input string label,
@@ -2792,7 +2945,13 @@ package dpr_tb_pkg;
         record_done[i] = 1'b0;
         record_abandoned[i] = 1'b0;
         record_out_count[i] = 0;
+        record_store[i] = STORE_OFF;
       end
+      store_frame = -1;
+      store_writes = 0;
+      store_compared = 0;
+      store_total = 0;
+      store_frames = 0;
 
       if (!$value$plusargs("test=%s", test_name))
         test_name = "workload";
