@@ -53,10 +53,11 @@ puts "clock: [llength $macro_clocks] macro clock pins taken off the tree"
 detailed_placement
 
 # Set the clock wires
-# Clock trunks run on M5 and M6 at double width and spacing, and estimates take those layers.
+# Clock trunks run on M5 and M6 at double spacing, and estimates take those layers. The
+# width stays the layer's own: the kit allows no even multiple of the least width there,
+# and a wider wire needs cuts as wide as itself, which the router does not make.
 set_wire_rc -clock -layers "$clock_top_layer $clock_bottom_layer"
-create_ndr -name clock_double -width [list $clock_bottom_layer:$clock_top_layer *2] \
-    -spacing [list $clock_bottom_layer:$clock_top_layer *2]
+create_ndr -name clock_double -spacing [list $clock_bottom_layer:$clock_top_layer *2]
 
 # Build the tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -172,6 +173,32 @@ foreach entry $macro_clocks {
 }
 global_connect
 detailed_placement
+
+# Rule the whole trunk
+# The builder rules only its upper levels, so every clock net whose loads are all buffer
+# inputs gets the rule, below the clock gates too.
+set clock_rule [$block findNonDefaultRule clock_double]
+set ruled 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                incr buffers
+            }
+        }
+    }
+    if {$loads > 0 && $loads == $buffers} {
+        $net setNonDefaultRule $clock_rule
+        incr ruled
+    }
+}
+puts "clock: $ruled trunk nets carry clock_double"
 report_cts -out_file $report_dir/cts.rpt
 
 # Time the ports against the built tree
