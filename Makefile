@@ -101,7 +101,7 @@ SIGNOFF_CONFIG := signoff/cottbus_dpr.toml
 
 .PHONY: ci model-test bench-signoff early-signoff
 
-ci: model-test bench-signoff vt-check-bad layout check-floorplan-bad check-floorplan-outline-bad early-signoff
+ci: model-test bench-signoff store-check-fault vt-check-bad clock-wires-bad layout check-floorplan-bad check-floorplan-outline-bad early-signoff
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) vt-check VT_NETLIST=$(PLACED_DEF)
 	@echo "ci: every check passed"
@@ -131,4 +131,5 @@ own-checks: routed
 	$(MAKE) fourstate
 	$(MAKE) scan-shift
 	$(MAKE) clock-check
+	$(MAKE) clock-wires
 	$(MAKE) utilization UTILIZATION_MAX=$(UTILIZATION_MAX)

@@ -35,6 +35,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
 
+# bench with the line-buffer probe, which compares every stored disparity field with the
+# model; the probe is bound into the macro model, so the design's own bench stays at the ports
+[[extra_bench]]
+top = "cottbus_dpr_tb"
+files = ["tb/dpr_tb_pkg.sv", "tb/cottbus_dpr_tb.sv", "tb/dpr_store_probe.sv"]
+plusargs = ["+test=frames", "+test=gaps +seed=1"]
+timescale = "1ns/1ps"
+
 [power]
 workload = "test=workload"
 
