@@ -16,6 +16,7 @@ file mkdir $report_dir
 read_scene_parasitics $layout_dir/final
 set ::clock_tree_built 1
 read_mode_constraints
+source $root_dir/flow/congestion.tcl
 report_scene_timing eco_before
 
 # Repair setup, hold and limits where any fails

@@ -14,13 +14,14 @@ set report_dir $layout_dir/reports
 file mkdir $report_dir
 
 # Reserve routing capacity for the detailed router
-# Without a reduction the global routes fill at most 14% of a layer (M4), but a spot
-# near (45, 25) um needs 121% of what the detailed router can fill. A uniform cut of
-# 20% spreads it to 99% without overflow, where 30% leaves an overflow on M6.
-set_global_routing_layer_adjustment $signal_bottom_layer-$signal_top_layer 0.20
+# The block as a whole needs no cut. Only the wires that cross the odd shading table
+# next to its bottom edge need tracks kept free, in a band of M6 of their own.
+set_global_routing_layer_adjustment $signal_bottom_layer-$signal_top_layer 0.0
+source $root_dir/flow/congestion.tcl
 
 # Route globally, stopping on overflow
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
+write_congestion_grid $report_dir/route_congestion_grid.txt
 estimate_parasitics -global_routing
 report_scene_timing grt_before_repair
 
