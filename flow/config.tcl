@@ -87,3 +87,8 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 60
 set hold_margin 10
+
+# Timing repair
+# Setup is repaired to a margin, so that the slack left after the tree does not hang on
+# where a repair that only mends misses happens to stop.
+set setup_margin 40

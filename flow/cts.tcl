@@ -209,7 +209,7 @@ report_clock_skew > $report_dir/cts_skew.rpt
 report_scene_timing cts_before_repair
 
 # Repair setup, then hold with a margin, in both modes at both corners
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

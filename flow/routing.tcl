@@ -20,7 +20,7 @@ proc count_router_violations {report} {
 # is repaired once more behind it.
 proc repair_timing_and_limits {} {
     repair_design
-    repair_timing -setup
+    repair_timing -setup -setup_margin $::setup_margin
     repair_timing -hold -hold_margin $::hold_margin
     repair_design
     repair_timing -hold -hold_margin $::hold_margin
