@@ -76,7 +76,7 @@ check-floorplan-outline-bad: $(LAYOUT_DIR)/3_place.odb
 	fi
 
 # Routing, ECO, GDS and hand-off views
-ROUTING_SETTINGS := flow/routing.tcl $(LAYOUT_MODES)
+ROUTING_SETTINGS := flow/routing.tcl flow/congestion.tcl $(LAYOUT_MODES)
 GDS_MERGE = $(LAYOUT_ENV) klayout -zz -r flow/gds_merge.py
 
 .PHONY: route eco gds final-picture routed
