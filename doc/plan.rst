@@ -244,9 +244,15 @@ Floorplan
 
 The outline is sized from the scan netlist at 54% utilization, 2:1, long side
 east-west. The seven macros take 6,320 um2, and the 33,129 cells of the scan netlist
-about 5,620 um2, so the core is 212.5 x 104.0 um and the die 216.8 x 108.3 um. The
-floorplan script derives every coordinate from the die size and the macros' LEF sizes
-and finds macros and pins by query.
+about 5,620 um2 with every flop counted at the size of its scan twin, so the core needs
+22,113 um2. With a 2.16 um margin all round and the die twice as wide as tall, the die
+width w solves (w - 4.32)(w / 2 - 4.32) = 22,113 um2, and rounding the core to whole
+sites (0.054 um) and rows (0.27 um) gives a core of 212.49 x 103.95 um (3,935 sites by
+385 rows) and a die of 216.81 x 108.27 um. This outline was frozen at RTL freeze and is
+reserved in the SoC floorplan, so the floorplan settings give it as fixed numbers and
+the floorplan stage prints the starting utilization that it gives the netlist at hand
+(54.06% at freeze). The floorplan script derives every other coordinate from the die
+size and the macros' LEF sizes and finds macros and pins by query.
 
 .. list-table::
    :header-rows: 1
@@ -284,11 +290,22 @@ Clock tree
 
 The tree builder builds the whole tree, below the clock gates too, with a BUFx16f root
 by the south-west pin, LVT BUFx12f and BUFx16f buffers, clock wires on M5 and M6 with
-their own RC and a double-width rule, and a skew bound of 60 ps. The ``reg_clk`` gate
+their own RC and a double-spacing rule, and a skew bound of 60 ps. The ``reg_clk`` gate
 is moved to the centre of its registers first. The macros' clock pins are taken off
 the builder's macro tree and hung on the ``clk`` register tree afterwards, each through
 its own buffer, so that they are balanced with the registers that feed and take their
 data.
+
+The trunk is every clock net whose loads are all buffer inputs: from the pin to the
+leaf buffers, and from each clock gate to the root of its own tree. It carries the
+rule ``clock_double`` of twice the least spacing on M5 and M6, so that its neighbours
+couple less into it. The width stays the layer's own, because the kit allows no M4 to
+M7 width that is an even multiple of the least width, and the next legal widths need
+vias as wide as the wire. Leaf nets (leaf buffer to registers and clock gates) and the
+seven macro clock nets carry no rule, and a trunk net's pin access on M2 to M4 is
+exempt, since the rule asks nothing of those layers. ``make clock-wires`` reports the
+clock wire by layer and width on the routed layout and fails on a trunk segment under
+the rule.
 
 The insertion budget of 350 ps on ``clk`` is shared out by level. The farthest
 registers lie about 250 um of wire from the pin.
