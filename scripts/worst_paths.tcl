@@ -1,0 +1,28 @@
+# Worst paths of the routed layout
+
+# Read the layout and one corner's cells
+source $::env(PLATFORM_TCL)
+set corner $::env(PATHS_CORNER)
+set mode $::env(PATHS_MODE)
+read_lef [lindex $platform_tech_lef 0]
+foreach lef [concat $platform_sc_lefs $platform_macro_lefs] {
+    read_lef $lef
+}
+foreach lib [concat [set platform_libs_[string tolower $corner]] $platform_macro_libs] {
+    read_liberty $lib
+}
+read_def $::env(PATHS_DEF)
+
+# Read the parasitics ahead of the constraints
+# The port budgets then count from the mean clock arrival on these wires, as at sign-off.
+read_spef $::env(PATHS_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(PATHS_SDC)
+set_propagated_clock [all_clocks]
+
+# Write the worst paths, one to an endpoint
+set side $::env(PATHS_SIDE)
+set count $::env(PATHS_COUNT)
+puts "worst_paths: $mode $corner, $count worst $side paths"
+report_checks -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 1 > $::env(PATHS_REPORT)
