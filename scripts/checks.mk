@@ -36,16 +36,18 @@ utilization-fail:
 	fi
 
 # Clock wire rule on the trunk of the routed layout
-CLOCK_WIRES_LEFS ?= $(wildcard $(or $(PLATFORM_DIR),build/platform)/lef/*.lef)
+# The LEFs are globbed by the shell, since the platform may be built by the same make call.
+CLOCK_WIRES_PLATFORM ?= $(or $(PLATFORM_DIR),build/platform)
+CLOCK_WIRES_LEFS ?= $(CLOCK_WIRES_PLATFORM)/lef/*.lef
 CLOCK_WIRES = python3 scripts/clock_wires.py
 
 .PHONY: clock-wires clock-wires-bad
 
-clock-wires:
+clock-wires: $(CLOCK_WIRES_PLATFORM)/manifest.json
 	$(CLOCK_WIRES) $(ROUTED_DEF) --lef $(CLOCK_WIRES_LEFS)
 
 # Expect the check to refuse a trunk segment drawn under the rule's width
-clock-wires-bad:
+clock-wires-bad: $(CLOCK_WIRES_PLATFORM)/manifest.json
 	@mkdir -p build
 	@$(CLOCK_WIRES) tests/cases/clock_wires_bad.def --rule clock_wide --lef $(CLOCK_WIRES_LEFS) \
 		> build/clock_wires_bad.log 2>&1; \
