@@ -1,15 +1,15 @@
 name,figure,value
 cottbus_dpr,bench_latency_excess_cycles,31
 cottbus_dpr,bench_pixels_per_kcycle,2000
-cottbus_dpr,cell_area_um2,5991.14
+cottbus_dpr,cell_area_um2,5972.58
 cottbus_dpr,core_area_um2,22088.3
 cottbus_dpr,die_area_um2,23474
 cottbus_dpr,excepted_endpoints,0
 cottbus_dpr,exceptions,2
-cottbus_dpr,hold_slack_ns,0.002319
+cottbus_dpr,hold_slack_ns,0.006862
 cottbus_dpr,period_ns,1.25
-cottbus_dpr,power_mw,56.4312
-cottbus_dpr,setup_slack_ns,0.074705
+cottbus_dpr,power_mw,56.3039
+cottbus_dpr,setup_slack_ns,0.107308
 cottbus_dpr,synth_cells,33122
 cottbus_dpr,timed_endpoints,33532
-cottbus_dpr,wire_length_um,201225
+cottbus_dpr,wire_length_um,202289
