@@ -1,6 +1,7 @@
 # Block timing view of one corner
 
 source [file join [file dirname [info script]] config.tcl]
+set_thread_count 4
 set handoff_dir [setting_from_env HANDOFF_DIR $root_dir/build/handoff]
 set corner $::env(HANDOFF_CORNER)
 file mkdir $handoff_dir
@@ -21,13 +22,15 @@ foreach lib [concat [dict get $corner_libs $corner] $macro_libs] {
 read_db $layout_dir/final.odb
 
 # Time the routed block against its own tree
-# The constraints come without the port drivers, since the model would add the clock
-# port's driver into every arc. The kit has one set of extraction rules, so the slow
-# corner's parasitics serve every corner.
+# The parasitics are the hand-off's own, read ahead of the constraints so that the
+# reference registers of the port budgets are found on the routed wires. The kit has
+# one set of extraction rules, so the slow corner's file serves every corner. The
+# constraints come without the port drivers, since the model would add the clock
+# port's driver into every arc.
+read_spef [setting_from_env HANDOFF_SPEF $handoff_dir/${design}_SS.spef]
 set ::clock_tree_built 1
 source $root_dir/flow/constraints.tcl
 set_propagated_clock [all_clocks]
-read_spef $layout_dir/final_SS.spef
 report_worst_slack -max
 report_worst_slack -min
 
