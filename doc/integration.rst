@@ -58,10 +58,130 @@ on the south edge, the clock at the south-west corner.
 Hand-off views
 --------------
 
-``make handoff`` builds, in ``build/handoff/``, the routed GDS, the block LEF, one
-Liberty timing view for each of SS, TT and FF (each written in a session with that
-corner alone, from constraints without the driving cells), the routed netlist, the
-SPEF and the SDC of both modes.
+``make handoff`` writes the views of the routed block into ``build/handoff/``. With
+this folder and the ASAP7 kit you can place the block, time it flat or as a cell, and
+stream it into the SoC layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Made from
+   * - ``cottbus_dpr.gds``
+     - Layout with the cells' layouts merged in
+     - the routed DEF, by KLayout
+   * - ``cottbus_dpr.lef``
+     - Abstract, 216.81 x 108.27 um, with the signal pins on M4 and M5, VDD and VSS
+       on M9 and an obstruction over the whole block on M1 to M9
+     - the routed layout, by the router
+   * - ``cottbus_dpr.pin_order``
+     - Pins of each edge in order, as placed at the floorplan
+     - the floorplan
+   * - ``cottbus_dpr.v``
+     - Routed netlist, without fill and tap cells
+     - the routed layout
+   * - ``cottbus_dpr_SS.spef``, ``cottbus_dpr_FF.spef``
+     - Parasitics of every routed net
+     - the routed DEF, by OpenROAD with the kit's extraction rules
+   * - ``cottbus_dpr_func.sdc``, ``cottbus_dpr_shift.sdc``
+     - Constraints of the functional and the scan shift mode
+     - the project's constraints as read on the routed layout, by OpenROAD
+   * - ``cottbus_dpr_SS.lib``, ``cottbus_dpr_TT.lib``, ``cottbus_dpr_FF.lib``
+     - Timing view of the block as one cell, for each corner
+     - the routed layout, by the router
+
+The kit has one set of extraction rules, so the two SPEF files hold the same
+parasitics, and you read the SS file for the TT corner too. They are extracted by
+OpenROAD, as at sign-off, because the router's own extraction gives the wires about 10%
+more capacitance.
+
+The supply pins are the M9 straps alone. The M8 straps of the block's grid end in
+narrow shapes on the east and west edges, which the abstract leaves under the M8
+obstruction, so that the SoC's M8 keeps its spacing from them.
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off SDC files read alone. They hold the clocks, the generated ``reg_clk``,
+the case analysis of ``scan_en``, the uncertainty, the derates, the port drivers and
+loads and every port budget as a plain number against its clock, all in ps and fF.
+Both set the clocks propagated and time with on-chip variation.
+
+The budgets count from the clock arrival at one register, as they do at sign-off.
+Sign-off times each corner in a session of its own, and there takes the register whose
+rising-edge arrival, midway between early and late, is nearest the mean of all
+registers. That register differs from corner to corner, and a register picked for all
+three corners at once was seen to move the fast corner's output slack by 1.75 ps. The
+files therefore name the register of each corner (``-reference_pin``) and choose it by
+the corner of the cell libraries that the session has read, so you must read the
+libraries of one corner before them. The header of each file lists these registers
+with their arrival and the mean arrival at each corner. The registers are found on the
+routed layout with ``scan_en`` free, because the timer passes no rising edge through a
+clock gate of the kit while ``scan_en`` is held at 1.
+
+The timing views are written in a session for each corner, because with several
+corners loaded the fast view got the slow clock-to-output delays. Their constraints
+leave out the port drivers, since the view would add the clock port's driver into
+every arc, and leave ``scan_en`` free, so the views cover both modes. The checks of a
+view include the block's 5% derate, while its delay arcs and clock latency leave it
+out for your timer to apply.
+
+Trying the views
+~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads the hand-off folder as you would, with the kit's Liberty
+files of each corner and the SRAM macros' views, and compares it with the last sign-off
+of the same layout. It fails if that report is missing, older than the layout or made
+on another DEF, and if any view is older than the layout. It checks the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - What is compared
+     - Limit
+   * - Timing
+     - In an OpenSTA session for each mode and corner, with the netlist, the SPEF and
+       the hand-off SDC alone: the constraints as read, written back, against those
+       that sign-off read, and the worst setup and hold slack, overall and to the
+       outputs, against the sign-off report
+     - the same constraints, 1 ps
+   * - Abstract
+     - Size against the routed die, each signal pin on the edge and layer of the plan
+       (pixel inputs west and outputs east on M4, the rest south on M5) and in the pin
+       order file, VDD and VSS on M9, an obstruction over the die on every layer that
+       the routed DEF uses
+     - exact
+   * - Timing views
+     - Setup and hold of ``pix_in_valid``, ``axi_awvalid`` and ``rst_n``, clock to
+       output of ``pix_out_valid`` and ``axi_rdata[0]`` and the latency of ``clk``,
+       at zero transition and no outside load, against the routed timing of the same
+       corner measured with zero budgets and no uncertainty
+     - 1 ps
+   * - Vt mix
+     - The synthesized, placed, routed and hand-off netlists
+     - no SLVT, RVT at least 30%
+
+The views are written by the router's timer and read back with OpenSTA. On the
+signed-off layout every functional figure agreed with sign-off within 0.01 ps and
+every view arc within 0.42 ps, while views written with the router's own parasitics
+were off by up to 8.5 ps.
+
+Note that the shift mode cannot agree with sign-off in OpenSTA with the kit's Liberty.
+With ``scan_en`` held at 1, the condition of a falling-edge arc of the kit's clock
+gates holds, and OpenSTA then drops the gate's unconditional arc, which alone passes
+the rising edge. The registers behind the gates, the reference registers included,
+get no rising clock edge. Sign-off reads the gates without that condition. The check
+says so for each shift corner, and there compares only the constraints as read. If you
+time the shift mode, use a timer or a Liberty file that passes the clock through an
+open gate.
+
+``make handoff-check-bad`` shows that the comparisons fail. It raises the pixel output
+budget from 600 to 1000 ps over the functional constraints
+(``tests/cases/handoff_budget_bad.sdc``), and moves ``pix_in_valid`` to the south edge
+on M5 in a copy of the abstract (``tests/cases/handoff_pin_moved.lef``). Each must be
+refused.
 
 Supply
 ------
