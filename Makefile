@@ -89,6 +89,7 @@ include tools/layout.mk
 include tools/handoff.mk
 include tools/fourstate.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # Bench with the line-buffer probe
 include tb/bench.mk
@@ -125,6 +126,9 @@ UTILIZATION_MAX ?= 60
 
 signoff: synth routed check-floorplan own-checks
 	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) handoff-check
+	$(MAKE) handoff-check-bad
+	$(MAKE) worst-paths
 
 own-checks: routed
 	$(MAKE) vt-check VT_NETLIST=build/layout/final.def
