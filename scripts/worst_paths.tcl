@@ -8,7 +8,29 @@ read_lef [lindex $platform_tech_lef 0]
 foreach lef [concat $platform_sc_lefs $platform_macro_lefs] {
     read_lef $lef
 }
+# Take sign-off's copy of a library where it made one
+# Its copies of the sequential libraries drop the condition of the clock gates' falling-edge
+# arc, without which the timer passes no rising edge through a gate held open by scan_en.
+proc find_files {folder} {
+    set found {}
+    foreach path [glob -nocomplain -directory $folder *] {
+        if {[file isdirectory $path]} {
+            lappend found {*}[find_files $path]
+        } else {
+            lappend found $path
+        }
+    }
+    return $found
+}
+set signoff_copies [find_files $::env(PATHS_LIBERTY_DIR)]
 foreach lib [concat [set platform_libs_[string tolower $corner]] $platform_macro_libs] {
+    foreach copy $signoff_copies {
+        if {[file tail $copy] eq [file tail $lib]} {
+            puts "worst_paths: sign-off's copy of [file tail $lib]"
+            set lib $copy
+            break
+        }
+    }
     read_liberty $lib
 }
 read_def $::env(PATHS_DEF)
