@@ -56,16 +56,18 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - Budget re-derived (about 940 ps of logic); stages sized at 750 ps, 650 ps into
        an SRAM; placed WNS within 5% of the period, at or above zero before detailed
        routing.
-     - Run records Placement on the designed floorplan (placed worst path +118 ps) and
-       Clock tree, routing and the timing sign-off (+74.7 ps at sign-off)
+     - Run records Placement on the designed floorplan (placed worst path +118 ps),
+       Clock tree, routing and the timing sign-off, and Worst paths of the final
+       layout (+107.3 ps at sign-off, release commit)
    * - 6
      - A hand-built trunk with many clock gates reached 84 ps of skew, and insertion to
        the east is 300 to 340 ps against 350.
      - serious
      - The tree builder builds the whole tree with designed settings; compact die;
        insertion budget per tree level.
-     - Run record Clock tree, routing and the timing sign-off: insertion at most
-       241.5 ps, skew 22.6 ps at every corner, by the project's clock script
+     - Run record Clock tree, routing and the timing sign-off, and the project's clock
+       script on the release layout: insertion at most 239.7 ps, skew at most 25.3 ps
+       at every corner
    * - 7
      - A tree within 80 ps of skew can still put west input registers 66 ps before the
        mean, failing the port-register window; reset flops fed from ``rst_n`` are port
@@ -73,8 +75,8 @@ the reason for none, and the test or run that covers it. Bench runs are named by
      - serious
      - Port registers within 30 ps of the mean at every corner; ``rst_n`` registered
        once at its pin.
-     - The project's clock script (port registers within 10.5 ps of the mean) and
-       sign-off's ``clocks`` check, both passing
+     - The project's clock script (port registers within 13.1 ps of the mean on the
+       release layout) and sign-off's ``clocks`` check, both passing
    * - 8
      - The last 16 sensor columns need point 512; a first column plus width over 8,192
        wraps.
@@ -112,8 +114,9 @@ the reason for none, and the test or run that covers it. Bench runs are named by
        against a clock it does not create.
      - minor
      - ``scan_out`` 600 ps in ``func``; AXI ports against ``clk`` in ``shift``; the
-       flow's constraints leave ``scan_en`` free.
-     - ``signoff run --early`` in both modes, in CI
+       layout times and repairs both modes at both corners.
+     - ``signoff run --early`` in both modes, in CI; run record Both modes in the flow
+       (worst AXI hold in ``shift`` at FF +23.5 ps on the release layout)
    * - 14
      - An AXI handshake on the reset's first edge is forgotten; a master that is not
        reset waits forever.

@@ -17,6 +17,43 @@ block's register port see the same edges. ``reg_clk_phase`` is a register output
 timed with 600 ps of output budget, and it is high in every cycle that ends with a
 ``reg_clk`` edge, reset included.
 
+Clock latency
+~~~~~~~~~~~~~
+
+The port budgets count from the mean arrival of ``clk`` at the block's registers, so
+balance the SoC tree against that figure: the registers that launch into and capture
+from the block's ports should see ``clk`` at its pin plus the mean arrival below. The
+block's port registers lie within 13.1 ps of its mean at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean arrival (ps)
+     - ``reg_clk`` mean arrival (ps)
+     - ``clk`` registers, nominal late arrival (ps)
+     - Timing view's ``clk`` latency, min and max (ps)
+   * - SS
+     - 218.8
+     - 221.4
+     - 214.4 to 239.7
+     - 186.7, 233.6
+   * - TT
+     - 165.6
+     - 167.6
+     - 161.3 to 180.3
+     - 141.8, 178.2
+   * - FF
+     - 136.0
+     - 137.7
+     - 130.6 to 149.3
+     - 116.5, 149.1
+
+The mean arrivals are sign-off's (midway between early and late, with the 5% derate),
+the register ranges the project's clock check with the derates removed, and the last
+column the latency that each timing view carries. The SRAM clock pins see 243 to 249 ps
+at SS. All come from the sign-off run of the release commit.
+
 Reset
 -----
 
@@ -50,10 +87,13 @@ frame start takes it, and ``COMMIT_PENDING`` falls.
 Pins
 ----
 
-``make handoff`` writes the pin order file (``build/handoff/cottbus_dpr.pin_order``)
-with every pin's edge and position. Pixel inputs are on the west edge, pixel outputs
-on the east edge, both in bit order; the clock, reset, register port and scan pins are
-on the south edge, the clock at the south-west corner.
+``make handoff`` writes the pin order file (``build/handoff/cottbus_dpr.pin_order``).
+It lists the pins of each edge under ``#S``, ``#W``, ``#E`` and ``#N`` in the order in
+which they are placed, west to east on the south edge and south to north on the west
+and east edges, as the floorplan script placed them. Pixel inputs are on the west edge
+on M4 and pixel outputs on the east edge on M4, both in bit order. The clock, reset,
+register port and scan pins are on the south edge on M5, the clock at the south-west
+corner, where the SoC spine lands. Pins stand at least two tracks apart (0.864 um).
 
 Hand-off views
 --------------
@@ -203,4 +243,30 @@ against these figures at sign-off:
      - 1.23% (8.6 mV) on the worse rail, against 2%
 
 The drop inside the block adds to the SoC grid's own drop up to the M9 straps, so the
-SoC's share of the 2% budget is what is left, about 0.7%.
+SoC's share of the 2% budget is what is left, 0.77% (5.4 mV of the 0.7 V supply at
+TT). The drop was analysed with the supply fed over every M9 pin shape of each rail
+(30 for VDD, 33 for VSS) and with the macros drawing their specified power, so it is an
+estimate. The block draws about 80 mA from VDD on the workload at TT.
+
+Vt mix
+------
+
+The routed block holds no SLVT cell. Of its 36,536 logic cells 31,640 are RVT (86.6%)
+and 4,896 LVT (13.4%), against the specification's 30% RVT at least. The clock tree
+buffers are LVT. Taps and fillers are counted apart.
+
+What was not checked
+--------------------
+
+* Crosstalk: no noise or timing-window analysis was run. The clock trunk carries
+  double spacing on M5 and M6.
+* Glitch power: the activity comes from a zero-delay simulation.
+* Electromigration: the kit gives no current limits, so current density was not
+  judged, though the drop analysis writes every segment's current.
+* Antennas: the kit has no antenna rules, so none were checked.
+* The SRAM views are typical only. The macros' timing at SS and FF is the typical
+  view under a 10% derate, and their power is the specified figure, so every figure
+  that rests on the macros (their setup, hold and clock-to-output, the power and the
+  IR drop) is an estimate.
+* The shift mode of the hand-off views cannot be timed in OpenSTA with the kit's
+  Liberty (see Trying the views).

@@ -140,6 +140,36 @@ flow did not see before (-2.41 ps in its own reading of the old layout) is now r
 to its 10 ps margin at the tree and reads +7.5 ps after routing, the same as ``func``.
 Setup in ``func`` at SS is +62.0 ps against +61.7 ps before, so no setup margin was
 given away. No path is pulled two ways: the AXI inputs, which take the extra hold
-delay in shift mode, have over 1 ns of setup slack in ``func`` at SS.
+delay in shift mode, keep 853 ps of setup slack in ``func`` at SS.
 
-The sign-off figures of the final layout are in the runs table.
+Sign-off of the layout before (commit 97df8b8) and of the final layout, which also
+carries the clock rule, the routing band and the setup margin of the later records
+(clean-checkout ``make signoff`` of commit 8cc05f9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - Before
+     - Final
+   * - Setup, ``func`` SS
+     - +74.7
+     - +107.3
+   * - Hold, ``func`` SS / FF
+     - +26.9 / +7.2
+     - +29.8 / +6.9
+   * - Hold, ``shift`` SS / FF
+     - +26.9 / +2.3
+     - +29.8 / +6.9
+   * - Worst hold from an AXI input, ``shift`` FF
+     - +2.3
+     - +23.5
+   * - Worst hold from an AXI input, ``func`` FF
+     - not read
+     - +40.8
+   * - Worst setup from an AXI input, ``func`` SS
+     - not read
+     - +853.2
+
+The worst hold of both modes at FF is now the same scan connection inside
+``u_line_buffer`` (see the worst-path record).

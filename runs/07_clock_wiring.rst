@@ -136,11 +136,25 @@ extra nets only after that repair gave the same global-route timing, so the rule
 new definition, not the wider set of nets, sets that course. Fast-corner hold fell by
 0.3 ps to +7.0 ps.
 
+In the flow
+-----------
+
+The change went into the clock-tree script at commit ddcb5d1, and ``make signoff`` runs
+the check. On the final layout (clean-checkout run of commit 8cc05f9, which also
+carries the routing band and the setup margin of the next record)::
+
+    trunk  M5         0.024       0.048      438.3  rule held
+    trunk  M6         0.032       0.064      686.3  rule held
+    clock_wires: trunk wire on M5/M6: 1124.5 um holds the rule, 0.0 um is under its width, 0.0 um under its spacing alone, 0.05 um inside port pins; 14.8 um on other layers
+    clock_wires: PASS every trunk segment on M5/M6 holds rule clock_double
+
+That layout signs off with setup +107.3 ps at SS and a ``clk`` skew of 25.1 ps, and the
+sign-off's DRC deck finds nothing. The setup loss seen on the trial layout did not
+return there, because the repairs now aim at a setup margin. The plan's Clock tree
+section states the rule and the exempt segments.
+
 Not checked
 -----------
 
-The sign-off run was not pointed at the trial layout, so its DRC deck, parasitics and
-timing checks have not seen it, nor has the clock script's shift mode or the TT
-corner. The setup loss has not been averaged over other seeds. The sign-off layout
-fails ``make clock-wires`` until the layout is rebuilt with the change, and the
-plan's Clock tree section still names a double-width rule.
+The trial layout itself was not signed off, nor checked by the clock script's shift
+mode or at the TT corner. The setup loss on it has not been averaged over other seeds.

@@ -231,12 +231,48 @@ DEF and the gcell usage that the route stage writes. You draw one with
 ``LAYOUT_DIR`` set to the layout folder. The picture with the uniform cut was drawn from
 the unchanged stage with the usage written after its first global route.
 
+In the flow
+-----------
+
+The band replaced the uniform cut in the route stage at commit c83ef91, and the ECO
+stage, whose repair reroutes in a session of its own, now sets the same band. Because
+the slack after repair hung on where a repair of misses happened to stop, the repairs
+after the tree and on the global routes now aim at 40 ps of setup slack (commit
+ae20d16), so a path such as ``pixels5[16]`` to ``shaded6[25]`` is mended whatever the
+wires. On the flow of that commit, placement and tree rebuilt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Uniform 20%, no setup margin (ddcb5d1)
+     - Band 30%, 40 ps setup margin (ae20d16)
+   * - Global-route overflow
+     - 0
+     - 0
+   * - Tightest area
+     - 102%
+     - 93%, at (36.5, 38.8) um
+   * - Setup WNS SS after the global-route repair, flow's reading
+     - +42.2 ps
+     - +87.2 ps
+   * - Routed setup WNS SS, flow's reading
+     - +62.0 ps
+     - +92.1 ps
+   * - Routed hold WNS FF, both modes, flow's reading
+     - +7.5 ps
+     - +7.7 ps
+   * - Router violations left
+     - 0
+     - 0
+   * - Sign-off setup, ``func`` SS
+     -
+     - +107.3 ps (clean-checkout run of 8cc05f9)
+
 Not checked
 -----------
 
-The sign-off run has not seen a trial layout, nor has the ECO stage run on one. The ECO
-stage's repair reroutes in a session of its own that carries neither the uniform cut
-nor the band. The band was sized on two trees only and depends on the datapath crossing
+The sign-off run has seen only the final layout, not the trial layouts above. The band was sized on two trees only and depends on the datapath crossing
 the odd table's lowest rows, and other placement seeds were not tried. Turning the odd
 table so that its pins face the channel between the tables, where its read data is
 used, was not tried, nor was a placement blockage by the halos. The detailed router

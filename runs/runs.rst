@@ -1,8 +1,10 @@
 Runs
 ====
 
-One row per run that decided something. Slack figures are at the slow corner with 5%
-OCV and the specification's uncertainty; the commit is that of the RTL and flow used.
+One row per run that decided something. Setup slack is at the slow corner and hold at
+the fast corner, with 5% OCV and the specification's uncertainty; the commit is that of
+the RTL and flow used. From the run with both modes in the flow on, the hold column
+gives each mode.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +59,70 @@ OCV and the specification's uncertainty; the commit is that of the RTL and flow 
      - SIGNOFF PASS
      - +74.7
      - 0
-     - +2.3 (shift FF)
+     - func +7.2, shift +2.3
      - 0
      - 0
      - 12,311 with macros
+   * - `Outline frozen <05_outline.rst>`_
+     - 3160cb0
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     - die 216.81 x 108.27 um, 54.06% at the floorplan
+   * - `Both modes in the flow <06_both_modes.rst>`_, flow's reading
+     - b835070
+     - routed, ECO
+     - +65.4
+     - 0
+     - func +7.5, shift +7.5
+     - 0
+     - 0 router
+     - not recorded
+   * - `Clock wiring rule <07_clock_wiring.rst>`_, flow's reading
+     - ddcb5d1
+     - routed, ECO
+     - +62.0
+     - 0
+     - func +7.5, shift +7.5
+     - 0
+     - 0 router; trunk under the rule 0 um
+     - not recorded
+   * - `Routing capacity <08_routing_capacity.rst>`_ and setup margin, flow's reading
+     - ae20d16
+     - routed, ECO
+     - +92.1
+     - 0
+     - func +7.7, shift +7.7
+     - 0, tightest area 93%
+     - 0 router
+     - 12,293 with macros
+   * - Clean-checkout ``make signoff``
+     - 8cc05f9
+     - SIGNOFF FAIL (record only), then PASS with the record renewed
+     - +107.3
+     - 0
+     - func +6.9, shift +6.9
+     - 0
+     - 0
+     - 12,293 with macros
+   * - `Worst paths <09_worst_paths.rst>`_
+     - 8cc05f9
+     - report
+     - +107.3
+     - 0
+     - func +6.9, shift +6.9
+     -
+     -
+     -
+   * - `Stored disparity check <10_stored_disparity.rst>`_
+     - 88a045a
+     - bench, mutants
+     -
+     -
+     -
+     -
+     -
+     - mutants 28 of 30 with the extra bench, 20 of 20 control
