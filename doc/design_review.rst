@@ -6,7 +6,9 @@ requirements and the plan and worked concrete cases through it. A second review 
 plan added cases 16 to 19. Each row gives the failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument (see the testbench's README); runs of the flow have a record in
-``runs/``.
+``runs/``. Every bench run and the figures of the final layout below come from the
+clean-checkout ``make signoff`` of commit 5e54a4b, release 1.0, which ended in SIGNOFF
+PASS.
 
 .. list-table::
    :header-rows: 1

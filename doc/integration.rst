@@ -251,8 +251,8 @@ estimate. The block draws about 80 mA from VDD on the workload at TT.
 Vt mix
 ------
 
-The routed block holds no SLVT cell. Of its 36,536 logic cells 31,640 are RVT (86.6%)
-and 4,896 LVT (13.4%), against the specification's 30% RVT at least. The clock tree
+The routed block holds no SLVT cell. Of its 36,536 logic cells 31,652 are RVT (86.6%)
+and 4,884 LVT (13.4%), against the specification's 30% RVT at least. The clock tree
 buffers are LVT. Taps and fillers are counted apart.
 
 What was not checked

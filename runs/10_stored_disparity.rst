@@ -70,9 +70,12 @@ catch it, and the other runs pass. From the fault run and the run on the RTL:
     store_check: test=workload: PASS, 3776 fields compared, 2 frames followed to the end, 5 probes
     store_check: test=errors: PASS, 828 fields compared, 34 frames followed to the end, 5 probes
 
-The project's sign-off configuration does not carry the extra bench, so the sign-off
-still counts the stuck bit as a survivor. An extra bench also does not count at a
-release, where the bench of ``design.json`` alone binds.
+The sign-off configuration now carries the probe build as an extra bench (commit
+c7f432b), and CI runs ``make store-check-fault``. The clean-checkout ``make signoff``
+of commit 8cc05f9 caught 28 of 30 mutants and 20 of 20 in control logic, the stuck
+disparity bit among them. An extra bench does not count at a release, where the bench
+of ``design.json`` alone binds, so a release run counts 27 of 30, still over the bar of
+26.
 
 The other two survivors stay as they are. The lost reset of a wrapper's read flag is
 covered by the macro enable's reset within the 8 reset cycles, and the inverted reset

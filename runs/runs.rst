@@ -108,8 +108,17 @@ gives each mode.
      - 0
      - 0
      - 12,293 with macros
+   * - Clean-checkout ``make signoff``, `release 1.0 <../doc/release_1.0.rst>`_
+     - 5e54a4b
+     - SIGNOFF PASS, own checks and hand-off check pass; ``--release`` PASS
+     - +107.3
+     - 0
+     - func +6.9, shift +6.9
+     - 0
+     - 0
+     - 12,293 with macros
    * - `Worst paths <09_worst_paths.rst>`_
-     - 8cc05f9
+     - 5e54a4b
      - report
      - +107.3
      - 0
