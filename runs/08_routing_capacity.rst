@@ -207,7 +207,7 @@ The route stage with the band on the sign-off tree::
 Before repair every setting times within 1 ps of the others on either tree. After
 repair the figures follow the repair round rather than the wires. Uniform cuts of
 19, 20 and 21% on the sign-off tree start from +41.1, +40.8 and +40.4 ps and end at
-+50.8, +53.3 and +21.2 ps. The 20% cut's lead after repair comes from one cell on the
++50.8, +53.3 and +21.2 ps. The 20% cut's advantage after repair comes from one cell on the
 worst path (``u_shading._05619_``), which its repair swapped to LVT, where the repairs
 with no cut and with the band did not. On
 the current tree the routed setup WNS is +62.0 ps at 19% and 20% and +41.2 ps at 21%,
