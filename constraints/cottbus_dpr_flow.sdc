@@ -1,7 +1,7 @@
 # Cottbus-DPR layout constraints
 
-# Times in ps, loads in fF. scan_en is left free here so that the layout repairs hold
-# on the shift paths too. The mode files add the case analysis.
+# Times in ps, loads in fF. scan_en is left free here. The mode files add its case
+# analysis, while synthesis and the block's timing views read this file as it is.
 
 # Core clock
 create_clock -name clk -period 1250 [get_ports clk]
