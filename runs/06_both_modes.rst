@@ -80,8 +80,8 @@ the post-route repair and the ECO time and repair all four at once, so a shift-m
 miss is repaired where it arises, and each stage prints setup and hold of every mode
 and corner at its end. Every stage loads its parasitics (placement estimates after the
 tree, the extracted SPEF in the ECO) before it reads the constraints. The flow file
-``cottbus_dpr_flow.sdc`` is now read only through ``cottbus_dpr_func.sdc`` and by
-synthesis.
+``cottbus_dpr_flow.sdc`` is now read only through ``cottbus_dpr_func.sdc``, by
+synthesis and for the hand-off timing views.
 
 Results
 -------
