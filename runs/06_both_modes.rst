@@ -32,9 +32,10 @@ layout of commit 97df8b8 with the same SPEF. They agree: fast-corner hold is
 here. The 5 ps gap lies elsewhere, in the order of reading. A stage read the
 constraints before the parasitics, so the register nearest the mean clock arrival,
 which the port budgets count from, was chosen on wires without parasitics
-(``u_disparity.column_valid[12]``, 119.8 ps early arrival at FF). Sign-off reads the
-parasitics first and chooses ``u_reconstruction.g_pixel[1].u_filter.variance_l8[15]``
-(125.7 ps), 0.03 ps from the mean of 138.3 ps. Shift-mode hold at FF on that layout,
+(``u_disparity.column_valid[12]``, whose arrival on the extracted wires lies 5.1 ps
+before the mean at FF). Sign-off reads the parasitics first and chooses
+``u_reconstruction.g_pixel[1].u_filter.variance_l8[15]``, whose arrival, midway
+between early and late, lies 0.03 ps from the mean of 138.3 ps. Shift-mode hold at FF on that layout,
 read four ways:
 
 .. list-table::
