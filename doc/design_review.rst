@@ -7,7 +7,7 @@ plan added cases 16 to 19. Each row gives the failing case, its severity, the fi
 the reason for none, and the test or run that covers it. Bench runs are named by their
 ``+test=`` argument (see the testbench's README); runs of the flow have a record in
 ``runs/``. Every bench run and the figures of the final layout below come from the
-clean-checkout ``make signoff`` of commit 5e54a4b, release 1.0, which ended in SIGNOFF
+clean-checkout ``make signoff`` of commit b4d87c9, release 1.0, which ended in SIGNOFF
 PASS.
 
 .. list-table::

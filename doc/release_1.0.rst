@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Cottbus-DPR is commit 5e54a4b, tagged ``v1.0``. It is the routed block
+Release 1.0 of Cottbus-DPR is commit b4d87c9, tagged ``v1.0``. It is the routed block
 at 800 MHz in ASAP7 with the RVT and LVT libraries only, with the views that chip
 integration needs. Later commits change documents only.
 
@@ -11,7 +11,9 @@ How it was signed off
 ``make signoff`` from a clean checkout of the release commit rebuilds synthesis, the
 layout from floorplan to ECO, the GDS and the hand-off views, runs the project's own
 checks, runs ``signoff run signoff/cottbus_dpr.toml`` and then reads the hand-off views
-back. It ended in SIGNOFF PASS with every own check passing, in 26 minutes.
+back. It ended in SIGNOFF PASS with every own check passing, in 23 minutes. An
+earlier clean-checkout run of commit 5e54a4b, which differs only in a comment of the
+flow constraints and in documents, gave the same routed DEF byte for byte.
 ``signoff run signoff/cottbus_dpr.toml --release`` on the same layout also ended in
 SIGNOFF PASS (28 checks, 11 minutes), with nothing open.
 

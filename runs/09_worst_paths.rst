@@ -10,7 +10,7 @@ clock pin to the endpoint, and wire delay the sum of the net arcs. The clock col
 are the late (setup) or early (hold) arrivals at the launch and capture clock pins.
 
 The tables were written by ``make worst-paths`` in the clean-checkout ``make signoff``
-of the release commit 5e54a4b and are copied here unchanged.
+of the release commit b4d87c9 and are copied here unchanged.
 
 Paths
 -----

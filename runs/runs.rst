@@ -109,7 +109,7 @@ gives each mode.
      - 0
      - 12,293 with macros
    * - Clean-checkout ``make signoff``, `release 1.0 <../doc/release_1.0.rst>`_
-     - 5e54a4b
+     - b4d87c9
      - SIGNOFF PASS, own checks and hand-off check pass; ``--release`` PASS
      - +107.3
      - 0
@@ -118,7 +118,7 @@ gives each mode.
      - 0
      - 12,293 with macros
    * - `Worst paths <09_worst_paths.rst>`_
-     - 5e54a4b
+     - b4d87c9
      - report
      - +107.3
      - 0

@@ -11,14 +11,14 @@ by a guided filter. It is implemented in ASAP7 with the RVT and LVT libraries on
 ![routed layout](runs/final.png)
 
 **Status: signed off, release 1.0.** `make signoff` from a clean checkout of commit
-5e54a4b (tagged `v1.0`) ends in SIGNOFF PASS with every own check passing, and
+b4d87c9 (tagged `v1.0`) ends in SIGNOFF PASS with every own check passing, and
 `signoff run signoff/cottbus_dpr.toml --release` passes on the same layout; the release
 note is `doc/release_1.0.rst`. The RTL is frozen at commit 377250a, and the outline is
 fixed at 216.81 x 108.27 um in the floorplan settings. Nothing is open.
 
 ## Targets
 
-Figures are from the clean-checkout `make signoff` of commit 5e54a4b.
+Figures are from the clean-checkout `make signoff` of commit b4d87c9.
 
 | Target | Specification | Measured | From | Status |
 |---|---|---|---|---|
