@@ -15,7 +15,7 @@ back. It ended in SIGNOFF PASS with every own check passing, in 23 minutes. An
 earlier clean-checkout run of commit 5e54a4b, which differs only in a comment of the
 flow constraints and in documents, gave the same routed DEF byte for byte.
 ``signoff run signoff/cottbus_dpr.toml --release`` on the same layout also ended in
-SIGNOFF PASS (28 checks, 11 minutes), with nothing open.
+SIGNOFF PASS (28 checks, 10 minutes), with nothing open.
 
 Figures against the targets
 ---------------------------
