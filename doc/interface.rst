@@ -260,8 +260,8 @@ Registers
      - ``ID``
      - RO
      - 31:0
-     - 0x44505201
-     - Block identifier and version
+     - 0x44505202
+     - Block identifier and version (0x44505201 in release 1.0)
    * - 0x004
      - ``CONTROL``
      - RW
@@ -364,6 +364,13 @@ Registers
      - 15:0
      - 4
      -
+   * - 0x06C
+     - ``DEFOCUS_COUNT``
+     - RO
+     - 22:0
+     - 0
+     - Quads flagged as defocused in the last completed frame (from release 1.1, see
+       `Defocused-quad count`_)
 
 Read-only and unused bits read as 0. Staged registers read back the staged value.
 
@@ -373,6 +380,37 @@ is abandoned and its last beat has left that stage. ``STATUS.FLUSH_ACTIVE`` rise
 within two cycles after the ``pix_in_eof`` beat is on the pins and falls in the cycle
 after ``pix_out_eof``. A read of ``STATUS`` takes a few ``reg_clk`` cycles, so software
 sees both with that delay.
+
+Defocused-quad count
+~~~~~~~~~~~~~~~~~~~~
+
+``DEFOCUS_COUNT`` is added in release 1.1, so that autofocus firmware can judge focus
+once a frame without reading the output stream. It gives the number of quads of the
+last completed frame whose ``FLAG(j, q)`` (Processing document, Disparity search) is 1.
+
+* Every quad of the frame counts once, those searched during the flush rows included.
+  A quad counts at the advance in which its search result is stored, whatever beat
+  carries it then (a live, padding or flush beat), so the count does not depend on
+  gaps inside lines or on line blanking. Nothing else counts.
+* A frame completes with its ``pix_out_eof`` beat. Let ``E`` be the rising ``clk``
+  edge that ends the cycle in which ``pix_out_eof`` is high. ``DEFOCUS_COUNT`` takes
+  the frame's count at ``E``. A read whose request is accepted (``axi_arvalid`` and
+  ``axi_arready`` high at a ``reg_clk`` edge) at the ``clk`` edge before ``E`` or
+  later returns the new count; a read accepted two or more ``clk`` cycles before
+  ``E`` returns the previous value. Until the next frame completes, every read
+  returns the same value.
+* A frame that is abandoned (a marker error, or ``ENABLE`` cleared before the flush
+  starts) leaves ``DEFOCUS_COUNT`` unchanged, and its quads never reach it. Clearing
+  ``ENABLE`` during the flush does not stop the flush, so that frame completes and its
+  count is taken.
+* ``rst_n`` clears it to 0. A frame has at most 256 x 32,767 = 8,388,352 quads (512
+  columns, 65,534 rows), below 2\ :sup:`23`, so the count never wraps or saturates.
+  Bits 31:23 read 0.
+* A write is ignored and returns OKAY, as for every read-only register.
+
+The count lives in the ``clk`` domain with the other datapath state, and the register
+port reads it as a level, timed as one ``clk`` cycle like every other path between the
+two clocks.
 
 Staging and commit
 ~~~~~~~~~~~~~~~~~~
