@@ -94,6 +94,10 @@ include scripts/handoff.mk
 # Bench with the line-buffer probe
 include tb/bench.mk
 
+# ECO 1: the patched copy
+include eco/eco1.mk
+include tools/eco1.mk
+
 # Continuous integration: the bench, coverage and mutants, the flow through placement, equivalence
 # of the placed netlist, the early sign-off of the placed layout and the own checks
 PLACED_DEF := build/layout/3_place.def
