@@ -27,9 +27,10 @@ fail() {
 
 command -v poppy >/dev/null || fail "poppy is not on PATH"
 
-# List design.json's RTL with rtl/ taken from RTL_DIR.
+# List the design description's RTL with rtl/ taken from RTL_DIR.
+design_json=${FOURSTATE_DESIGN:-$root/design.json}
 rtl_files() {
-    python3 - "$root/design.json" "$1" <<'EOF'
+    python3 - "$design_json" "$1" <<'EOF'
 import json, sys
 design = json.load(open(sys.argv[1]))
 for name in design["files"]:

@@ -4,6 +4,7 @@
 # session of its own
 HANDOFF_DIR ?= $(or $(BUILD_DIR),build)/handoff
 HANDOFF_WORK ?= $(LAYOUT_DIR)/handoff
+HANDOFF_LAYOUT_DONE ?= $(LAYOUT_DIR)/eco.done
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/views.sdc
@@ -29,14 +30,14 @@ define handoff_step
 		{ tail -n 30 $(LAYOUT_DIR)/logs/handoff_$(3).log; echo "handoff: $(3) failed, see $(LAYOUT_DIR)/logs/handoff_$(3).log"; exit 1; }
 endef
 
-$(HANDOFF_DIR)/cottbus_dpr.lef: flow/handoff_lef.tcl $(LAYOUT_SETTINGS) $(LAYOUT_DIR)/eco.done
+$(HANDOFF_DIR)/cottbus_dpr.lef: flow/handoff_lef.tcl $(LAYOUT_SETTINGS) $(HANDOFF_LAYOUT_DONE)
 	$(call handoff_step,$(LAYOUT_TOOL),flow/handoff_lef.tcl,lef)
 
 # Parasitics
 # The router's own extraction gives the wires about 10% more capacitance than
 # OpenROAD's from the same rules, and sign-off extracts with OpenROAD, so OpenROAD
 # extracts the hand-off parasitics.
-$(HANDOFF_SPEF) &: flow/handoff_spef.tcl $(LAYOUT_SETTINGS) $(LAYOUT_DIR)/eco.done
+$(HANDOFF_SPEF) &: flow/handoff_spef.tcl $(LAYOUT_SETTINGS) $(HANDOFF_LAYOUT_DONE)
 	$(call handoff_step,openroad,flow/handoff_spef.tcl,spef)
 
 # Drop the port drivers, which the timing model would add into every arc
@@ -46,14 +47,14 @@ $(HANDOFF_VIEW_SDC): $(LAYOUT_SDC)
 	  grep -v '^set_driving_cell' $<; } > $@
 
 $(HANDOFF_DIR)/cottbus_dpr_%.lib: flow/handoff_timing.tcl flow/constraints.tcl $(LAYOUT_SETTINGS) $(HANDOFF_VIEW_SDC) \
-		$(HANDOFF_DIR)/cottbus_dpr_SS.spef $(LAYOUT_DIR)/eco.done
+		$(HANDOFF_DIR)/cottbus_dpr_SS.spef $(HANDOFF_LAYOUT_DONE)
 	$(call handoff_step,$(LAYOUT_TOOL),flow/handoff_timing.tcl,$*,SDC_FILE=$(abspath $(HANDOFF_VIEW_SDC)) HANDOFF_CORNER=$*)
 
 # Constraints of one mode as read at one corner, with each clock's reference register
 # The router's timer puts the mean clock arrival some hundredths of a ps away from
 # OpenSTA's, enough to pick another register than sign-off does, so OpenROAD reads them.
 $(HANDOFF_WORK)/%.tsv $(HANDOFF_WORK)/%.sdc: flow/handoff_sdc.tcl $(HANDOFF_CONSTRAINTS) $(LAYOUT_SETTINGS) $(HANDOFF_SPEF) \
-		$(LAYOUT_DIR)/eco.done
+		$(HANDOFF_LAYOUT_DONE)
 	$(call handoff_step,openroad,flow/handoff_sdc.tcl,sdc_$*,HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
 		HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
 		HANDOFF_SPEF=$(abspath $(HANDOFF_DIR))/cottbus_dpr_$(if $(filter FF,$(word 2,$(subst _, ,$*))),FF,SS).spef)
@@ -66,14 +67,14 @@ $(HANDOFF_DIR)/cottbus_dpr_%.sdc: flow/handoff_sdc.py $(foreach corner,$(HANDOFF
 	@mkdir -p $(dir $@)
 	python3 flow/handoff_sdc.py --mode $* --work $(HANDOFF_WORK) --project-sdc constraints/cottbus_dpr_$*.sdc --out $@
 
-$(HANDOFF_DIR)/cottbus_dpr.v: $(LAYOUT_DIR)/eco.done
+$(HANDOFF_DIR)/cottbus_dpr.v: $(HANDOFF_LAYOUT_DONE)
 	@mkdir -p $(dir $@)
 	cp $(LAYOUT_DIR)/final.v $@
 
-$(HANDOFF_DIR)/cottbus_dpr.gds: $(LAYOUT_DIR)/eco.done
+$(HANDOFF_DIR)/cottbus_dpr.gds: $(HANDOFF_LAYOUT_DONE)
 	@mkdir -p $(dir $@)
 	cp $(LAYOUT_DIR)/final.gds $@
 
-$(HANDOFF_DIR)/cottbus_dpr.pin_order: $(LAYOUT_DIR)/eco.done
+$(HANDOFF_DIR)/cottbus_dpr.pin_order: $(HANDOFF_LAYOUT_DONE)
 	@mkdir -p $(dir $@)
 	cp $(LAYOUT_DIR)/cottbus_dpr.pin_order $@
