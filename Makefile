@@ -97,6 +97,7 @@ include tb/bench.mk
 # ECO 1: the patched copy
 include eco/eco1.mk
 include tools/eco1.mk
+include scripts/eco1_checks.mk
 
 # Continuous integration: the bench, coverage and mutants, the flow through placement, equivalence
 # of the placed netlist, the early sign-off of the placed layout and the own checks
@@ -106,33 +107,43 @@ SIGNOFF_CONFIG := signoff/cottbus_dpr.toml
 
 .PHONY: ci model-test bench-signoff early-signoff
 
-ci: model-test bench-signoff store-check-fault vt-check-bad clock-wires-bad layout check-floorplan-bad check-floorplan-outline-bad early-signoff
+ECO1_SIGNOFF_CONFIG := signoff/cottbus_dpr_eco1.toml
+
+ci: model-test bench-signoff bench-signoff-eco1 store-check-fault vt-check-bad clock-wires-bad layout check-floorplan-bad check-floorplan-outline-bad early-signoff
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) vt-check VT_NETLIST=$(PLACED_DEF)
 	@echo "ci: every check passed"
 
-model-test:
+model-test: eco1-src
 	python3 -m unittest model/test_model.py
+	cd $(ECO1_SRC) && python3 -m unittest model/test_model.py
 
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# The ECO's patched bench, coverage and mutants
+bench-signoff-eco1: eco1-src
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco1
 
 early-signoff: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early
 
 # Sign-off: every level from a clean checkout to GDS, the sign-off command, and the
-# project's own checks of what the command does not measure. Routing adds buffers, so
+# project's own checks of what the command does not measure, for release 1.0 and for
+# ECO 1 on its routed database (release 1.1). Routing adds buffers, so
 # the final utilization is held only loosely here; the starting 54% is held by the
 # floorplan check.
 UTILIZATION_MAX ?= 60
 
 .PHONY: signoff own-checks
 
-signoff: synth routed check-floorplan own-checks
+signoff: synth routed check-floorplan own-checks eco1 own-checks-eco1 handoff-eco1
 	signoff run $(SIGNOFF_CONFIG) -j 8
 	$(MAKE) handoff-check
 	$(MAKE) handoff-check-bad
 	$(MAKE) worst-paths
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j 8
+	$(MAKE) handoff-check-eco1
 
 own-checks: routed
 	$(MAKE) vt-check VT_NETLIST=build/layout/final.def

@@ -544,9 +544,11 @@ set violations [count_router_violations $report_dir/eco1_drc.rpt]
 puts "routing: $violations violations left by the router after the ECO"
 
 # Fill again, write and time each mode and corner
+# The pins are the release's, so its pin order file stands for the ECO layout.
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
+file copy -force $start_dir/$design.pin_order $layout_dir/$design.pin_order
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
 write_verilog -remove_cells $physical_masters $layout_dir/final.v

@@ -8,8 +8,10 @@ CLOCK_CHECK = python3 scripts/clock_check.py --def $(ROUTED_DEF) --spef $(ROUTED
 
 .PHONY: clock-check clock-check-fail utilization utilization-fail
 
+CLOCK_CHECK_OUT ?= build/clock_check
+
 clock-check:
-	$(CLOCK_CHECK) --out build/clock_check
+	$(CLOCK_CHECK) --out $(CLOCK_CHECK_OUT)
 
 # Expect the check to fail with the skew limit tightened to 1 ps
 clock-check-fail:
