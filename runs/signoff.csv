@@ -13,3 +13,17 @@ cottbus_dpr,setup_slack_ns,0.107308
 cottbus_dpr,synth_cells,33122
 cottbus_dpr,timed_endpoints,33532
 cottbus_dpr,wire_length_um,202289
+cottbus_dpr_eco1,bench_latency_excess_cycles,31
+cottbus_dpr_eco1,bench_pixels_per_kcycle,2000
+cottbus_dpr_eco1,cell_area_um2,6009.1
+cottbus_dpr_eco1,core_area_um2,22088.3
+cottbus_dpr_eco1,die_area_um2,23474
+cottbus_dpr_eco1,excepted_endpoints,0
+cottbus_dpr_eco1,exceptions,2
+cottbus_dpr_eco1,hold_slack_ns,0.006862
+cottbus_dpr_eco1,period_ns,1.25
+cottbus_dpr_eco1,power_mw,56.3633
+cottbus_dpr_eco1,setup_slack_ns,0.107296
+cottbus_dpr_eco1,synth_cells,33021
+cottbus_dpr_eco1,timed_endpoints,33716
+cottbus_dpr_eco1,wire_length_um,206057

@@ -102,7 +102,13 @@ def signoff_figures(report, layout_def):
     if report.stat().st_mtime < layout_def.stat().st_mtime:
         raise Failure(f"the sign-off report {report} is older than the layout {layout_def}")
     data = json.loads(report.read_text())
-    recorded = data.get("inputs", {}).get("build/layout/final.def")
+    root = Path(__file__).resolve().parent.parent
+    recorded = None
+    for name, digest in data.get("inputs", {}).items():
+        if (root / name).resolve() == layout_def.resolve():
+            recorded = digest
+    if recorded is None:
+        raise Failure(f"the sign-off report {report} does not list the layout {layout_def}")
     if recorded:
         if recorded != file_sha256(layout_def):
             raise Failure(f"the sign-off report was made on another {layout_def}")
