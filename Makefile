@@ -144,6 +144,7 @@ signoff: synth routed check-floorplan own-checks eco1 own-checks-eco1 handoff-ec
 	$(MAKE) worst-paths
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j 8
 	$(MAKE) handoff-check-eco1
+	$(MAKE) worst-paths-eco1
 
 own-checks: routed
 	$(MAKE) vt-check VT_NETLIST=build/layout/final.def

@@ -64,7 +64,8 @@ clock-wires-bad: $(CLOCK_WIRES_PLATFORM)/manifest.json
 # Each mode and corner is timed in a session of its own, as at sign-off.
 WORST_PATHS_DIR ?= build/worst_paths
 SIGNOFF_PARASITICS ?= build/signoff/cottbus_dpr/parasitics
-WORST_PATHS_ENV = PLATFORM_TCL=$(or $(PLATFORM_DIR),build/platform)/platform.tcl PATHS_DEF=$(ROUTED_DEF) \
+WORST_PATHS_THROUGH ?=
+WORST_PATHS_ENV = PATHS_THROUGH="$(WORST_PATHS_THROUGH)" PLATFORM_TCL=$(or $(PLATFORM_DIR),build/platform)/platform.tcl PATHS_DEF=$(ROUTED_DEF) \
 	PATHS_LIBERTY_DIR=$(dir $(SIGNOFF_PARASITICS))liberty
 
 .PHONY: worst-paths

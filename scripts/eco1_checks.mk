@@ -36,3 +36,10 @@ handoff-check-eco1: handoff-eco1
 	$(MAKE) handoff-check $(ECO1_HANDOFF_ARGS) HANDOFF_SIGNOFF_REPORT=build/signoff/cottbus_dpr_eco1/report.json \
 	  HANDOFF_CHECK_DIR=$(ECO1_DIR)/handoff_check \
 	  HANDOFF_VT_NETLISTS="$(ECO1_SYNTH_DIR)/cottbus_dpr.v $(ECO1_PATCH_DIR)/dpr_eco1_patch.v $(ECO1_LAYOUT_DIR)/final.v $(ECO1_HANDOFF_DIR)/cottbus_dpr.v"
+
+# Worst paths through the ECO's cells, on the ECO's sign-off parasitics
+.PHONY: worst-paths-eco1
+
+worst-paths-eco1:
+	$(MAKE) worst-paths ROUTED_DEF=$(ECO1_LAYOUT_DIR)/final.def WORST_PATHS_DIR=$(ECO1_DIR)/worst_paths \
+	  SIGNOFF_PARASITICS=build/signoff/cottbus_dpr_eco1/parasitics WORST_PATHS_THROUGH="eco1_*"

@@ -46,5 +46,11 @@ set_propagated_clock [all_clocks]
 set side $::env(PATHS_SIDE)
 set count $::env(PATHS_COUNT)
 puts "worst_paths: $mode $corner, $count worst $side paths"
-report_checks -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
+# Keep to the paths through the named cells where a pattern is given
+set through {}
+if {[info exists ::env(PATHS_THROUGH)] && $::env(PATHS_THROUGH) ne ""} {
+    set through [list -through [get_cells $::env(PATHS_THROUGH)]]
+    puts "worst_paths: through the cells $::env(PATHS_THROUGH)"
+}
+report_checks -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack {*}$through \
     -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 1 > $::env(PATHS_REPORT)
