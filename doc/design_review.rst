@@ -164,3 +164,68 @@ PASS.
      - The whole datapath advances only on beats, so every alignment is in beats and a
        gap holds every stage.
      - Bench ``gaps`` and ``frames`` (gaps inside lines, every output compared)
+
+ECO 1
+-----
+
+The plan of ECO 1 (defocused-quad count, release 1.1) was reviewed against the
+released Interface, Processing and Plan documents and the RTL before the change was
+made. Each finding below names the test or run that covers it. Bench runs are those of
+the ECO's patched bench (``eco/design.json``); the figures come from the sign-off of
+the ECO configuration, ``signoff/cottbus_dpr_eco1.toml``, in the clean-checkout
+``make signoff`` of the release 1.1 commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A 64-column stripe with every quad flagged and 40 cycles of line blanking: the
+       results of quads 12 to 31 of each quad row are stored while padding beats are at
+       the result stage, so a count that skips padding beats gives 24 where the model
+       gives 64.
+     - serious
+     - A quad counts at the advance in which its result is stored (line buffer word or
+       tail register), whatever beat carries it; nothing else counts.
+     - Bench ``defocus`` (the 64-column all-flagged stripe at 0, 10 and 40 cycles of
+       blanking and with long gaps, the 512-column stripes with all and no quads
+       flagged); every run compares the count after each completed frame with the
+       model's
+   * - E2
+     - The datapath's gated tree gets no edge during reset or after a frame's last beat,
+       so a snapshot on it would keep its value through a reset, never load at
+       ``pix_out_eof``, and lose a clear after an idle gap.
+     - serious
+     - Counter and snapshot run on ungated ``clk`` leaves, each with its own load
+       enable and synchronous reset; the counter restarts at the frame's first stored
+       result.
+     - Bench ``defocus`` (a reset in mid-frame and in the flush reads 0, the count after
+       an idle gap of 2,400 cycles, the exact cycle of change) and ``reset``; ECO stage
+       log (clk leaves of the new flops)
+   * - E3
+     - A write to an address that no register decodes returns SLVERR, and 0x06C was
+       undecoded, so a write to the new register would return SLVERR.
+     - minor
+     - The write-response decode takes 0x06C as a read-only register: OKAY, no change.
+     - Bench ``defocus`` and ``registers`` (write returns OKAY and changes nothing; the
+       address map sweep)
+   * - E4
+     - The release's design description names the locked RTL and bench, which expect
+       ID 0x44505201 and SLVERR at 0x06C, so gate simulation and the rtl check of the
+       ECO netlist would fail against it.
+     - minor
+     - The ECO configuration has its own design description naming the patched RTL,
+       bench and model.
+     - Sign-off of the ECO configuration: bench, gatesim, rtl and equiv
+   * - E5
+     - The chains grow from 929 and 930 to 935 and 936 flops; every scan flop inverts,
+       so chains change polarity while the hand-off states the old lengths.
+     - minor
+     - The Plan's scan table, the chain list and the Integration notes follow the ECO.
+     - Scan shift of every chain on the ECO netlist (``make own-checks-eco1``); release
+       note

@@ -4,6 +4,14 @@ Integration notes
 Cottbus-DPR is delivered as a hardened block with its layout, timing views,
 constraints and pin order. This document lists what the SoC around it must provide.
 
+Integrate release 1.1. It is release 1.0 with ECO 1, which adds the read-only register
+``DEFOCUS_COUNT`` at 0x06C and reads 0x44505202 from ``ID`` (0x44505201 in release
+1.0), made on the routed layout of release 1.0 (Plan, ECO 1). Ports, pins, pin order,
+outline, macros, clocks and modes are those of release 1.0, and so are the figures of
+this document unless a release is named. The scan chains grew (see Scan). ``make
+handoff-eco1`` writes the views of release 1.1 into ``build/eco1/handoff/``; ``make
+handoff`` still writes those of release 1.0 into ``build/handoff/``.
+
 Clocks
 ------
 
@@ -52,7 +60,10 @@ block's port registers lie within 13.1 ps of its mean at every corner.
 The mean arrivals are sign-off's (midway between early and late, with the 5% derate),
 the register ranges the project's clock check with the derates removed, and the last
 column the latency that each timing view carries. The SRAM clock pins see 243 to 249 ps
-at SS. All come from the sign-off run of the release commit.
+at SS. All come from the sign-off run of the release 1.0 commit. On the layout of
+release 1.1 every figure of the table lies within 0.3 ps of these (``clk`` mean 218.9,
+136.1 ps at FF; registers up to 239.8 ps at SS), and its port registers within 13.1 ps
+of the mean.
 
 Reset
 -----
@@ -83,6 +94,35 @@ Load the shading table between frames (``STATUS.FRAME_ACTIVE`` low), write the
 geometry and thresholds, commit them, then set ``CONTROL.ENABLE``. To change geometry
 between stripes, write and commit the new set while the current stripe runs; the next
 frame start takes it, and ``COMMIT_PENDING`` falls.
+
+Autofocus firmware reads ``DEFOCUS_COUNT`` once a frame, after the frame's
+``pix_out_eof``; it keeps the count of the last completed frame until the next one
+completes, so any read in between returns it. Read ``ID`` to tell release 1.1
+(0x44505202) from release 1.0, which answers SLVERR at 0x06C.
+
+Scan
+----
+
+The block has 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted with
+``scan_en`` high at up to 100 MHz. Every scan flop inverts, so a chain of odd length
+gives out its input inverted. The chain list of each release is written with its
+layout (``build/layout/scan_chains.txt``, ``build/eco1/layout/scan_chains.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Release 1.0
+     - Release 1.1
+   * - 0, 1
+     - 930 flops, true
+     - 936 flops, true
+   * - 2, 3
+     - 930 flops, true
+     - 935 flops, inverted
+   * - 4 to 7
+     - 929 flops, inverted
+     - 935 flops, inverted
 
 Pins
 ----
@@ -251,9 +291,10 @@ estimate. The block draws about 80 mA from VDD on the workload at TT.
 Vt mix
 ------
 
-The routed block holds no SLVT cell. Of its 36,536 logic cells 31,652 are RVT (86.6%)
-and 4,884 LVT (13.4%), against the specification's 30% RVT at least. The clock tree
-buffers are LVT. Taps and fillers are counted apart.
+The routed block holds no SLVT cell. In release 1.1, 31,944 of its 36,828 logic cells
+are RVT (86.7%) and 4,884 LVT (13.3%), against the specification's 30% RVT at least;
+the ECO's 292 cells are all RVT. Release 1.0 has 31,652 RVT (86.6%) of 36,536. The
+clock tree buffers are LVT. Taps and fillers are counted apart.
 
 What was not checked
 --------------------

@@ -353,3 +353,124 @@ Synthesis maps to RVT and LVT, the tree uses LVT buffers, and a Vt recovery step
 routing may swap LVT cells back to RVT where slack allows. Every netlist must hold no
 SLVT cell and at least 30% RVT cells, counted over logic cells; the Vt script checks
 both.
+
+Scan chains
+-----------
+
+Every register is a scan flop (``SDFH``), stitched after the first global placement
+into 8 chains that are strips of the die from west to east. Each chain climbs the west
+half of its strip and comes down the east half, so both of its ends lie near the south
+edge. The scan flop has only an inverting output, so a chain of odd length inverts what
+it shifts. The chain list (``scan_chains.txt`` in the layout folder) names every flop
+from ``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Release 1.0
+     - Release 1.1
+   * - 0, 1
+     - 930 flops, true
+     - 936 flops, true
+   * - 2, 3
+     - 930 flops, true
+     - 935 flops, inverted
+   * - 4 to 7
+     - 929 flops, inverted
+     - 935 flops, inverted
+
+Release 1.1 adds the 46 registers of ECO 1: 5 or 6 to each chain, so that the chains
+stay balanced within one flop.
+
+ECO 1: defocused-quad count
+---------------------------
+
+Release 1.1 adds the read-only register ``DEFOCUS_COUNT`` (Interface document,
+Defocused-quad count) and identifier 0x44505202. It is made as a functional ECO on the
+routed database of release 1.0, which stays as it is and is still built and signed off.
+No port, pin, clock, mode, macro or outline changes.
+
+Function
+~~~~~~~~
+
+A quad's search result is stored once, at the advance in which the beat that carries
+the quad's output in the even row is at line-buffer stage L (``beat_l`` valid, with
+``out_valid`` set and ``out_row_odd`` clear): into the line buffer's word, or into the
+tail register for the last quads of a row. The counter adds the quad's flag there, so
+padding and flush beats count like live ones and the count does not depend on line
+blanking. It restarts at the frame's first stored result (``out_sof`` at stage L), so
+an abandoned frame's quads never reach the next frame's count. The snapshot takes the
+counter while the output register holds ``pix_out_eof``, and the register port reads
+the snapshot as a level, like the frame count. By then the counter holds the whole
+frame: the last quads are stored in its last even output row, a row before its last
+output beat, and the next frame's first result comes two rows after its first input
+beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Clock
+     - Reset
+     - Loads
+   * - ``u_eco1_defocus.count_q``
+     - 23
+     - ungated ``clk``
+     - ``reset_q``
+     - at every stored result, the flag, or the flag alone at the frame's first
+   * - ``u_eco1_defocus.defocus_count``
+     - 23
+     - ungated ``clk``
+     - ``reset_q``
+     - the counter, at the edge that ends the cycle in which ``pix_out_eof`` is high
+
+Both registers run on the ungated ``clk``, because the datapath's gated tree has no
+edge during reset, when ``advance`` is low, or after a frame's last beat. Each has its
+own load enable and synchronous reset.
+
+Method
+~~~~~~
+
+The locked ``rtl/`` and ``tb/`` stay at release 1.0. ``eco/`` holds the change as
+patches on the RTL, the bench and the model, which ``make`` applies to a copy under
+``build/eco1/src``; the ECO's design description ``eco/design.json`` names the patched
+files, and the patched RTL is synthesized for the equivalence check of the ECO netlist.
+
+The netlist change is a patch module, ``eco/dpr_eco1_patch.sv``, whose ports are the
+release nets that the change joins: the stage-L beat registers, the search flag, the
+``pix_out_eof`` register, the register port's state and request address, taps of the
+reset and ``advance`` buffer trees, and the D inputs of the read data and error
+response registers, which it passes on with the new register and identifier folded
+in. It instantiates the patched RTL's ``dpr_defocus_count``, so that the ECO's
+registers carry the same names as in the synthesized patched RTL. It is synthesized on
+its own to RVT cells at 800 ps, with ``advance`` arriving 450 ps into the cycle as it
+does from its tree, which gives 240 cells, 46 of them registers.
+
+The ECO stage (``flow/eco1.tcl``) starts from release 1.0's routed database as ``make``
+rebuilds it and:
+
+#. finds the joined nets by register name and polarity, and takes the reset and
+   ``advance`` taps nearest the line buffer's stage-L registers;
+#. creates the patch's cells, with its registers as scan flops under their RTL names
+   and its gates and nets named ``eco1_*``, and moves the D pins of the 23 read data
+   bits and the two error response bits onto the patched nets;
+#. places each cell at the mean of the cells that it joins and legalizes the new cells
+   alone, every release cell locked;
+#. clocks each new flop from the nearest ungated ``clk`` leaf, at most 6 new flops to a
+   leaf, and enables its scan from the nearest ``scan_en`` buffer;
+#. shares the new flops out over the 8 chains, west to east, and cuts each chain where
+   the detour is shortest;
+#. repairs slew, and setup and hold only where they fail, with every release cell held
+   by dont_touch, so that the repair buffers nets that the change loads but resizes
+   nothing of the release; setup is repaired to 20 ps, under which no release path
+   lies;
+#. routes the new and changed nets incrementally, places fill again, and prints setup
+   and hold of each mode and corner before and after, and the cells added, removed and
+   moved.
+
+The ECO has its own sign-off configuration, ``signoff/cottbus_dpr_eco1.toml``, with the
+same limits as the block's. Its frozen check starts from release 1.0's routed layout and
+keeps ports, pins, pin order, outline and placement, and its goals hold the cells moved
+at 0.
