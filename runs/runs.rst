@@ -135,3 +135,12 @@ gives each mode.
      -
      -
      - mutants 28 of 30 with the extra bench, 20 of 20 control
+   * - `ECO 1 on the routed release <11_eco1.rst>`_, defocused-quad count
+     - 0dff150
+     - ECO routed, SIGNOFF PASS of the ECO configuration
+     - +107.3 (ECO paths +307.8)
+     - 0
+     - func +6.9, shift +6.9
+     - 0
+     - 0
+     - 12,329 with macros; 292 cells added, 0 moved, 407 nets rerouted
