@@ -173,7 +173,7 @@ released Interface, Processing and Plan documents and the RTL before the change 
 made. Each finding below names the test or run that covers it. Bench runs are those of
 the ECO's patched bench (``eco/design.json``); the figures come from the sign-off of
 the ECO configuration, ``signoff/cottbus_dpr_eco1.toml``, in the clean-checkout
-``make signoff`` of the release 1.1 commit.
+``make signoff`` of commit 02a9644, release 1.1.
 
 .. list-table::
    :header-rows: 1
