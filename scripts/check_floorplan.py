@@ -9,6 +9,7 @@ from pathlib import Path
 MACRO_ORDER = ["table_even", "table_odd", "row_0", "row_1", "row_2", "row_3", "row_4"]
 SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
 EDGE_TOLERANCE = 0.5
+SPARE_MAP_HEADER = ["cluster", "instance", "master", "kind", "vt", "x_um", "y_um", "tie_net"]
 
 # Outline frozen at RTL freeze, in um
 FROZEN_DIE = (0.0, 0.0, 216.81, 108.27)
@@ -292,7 +293,31 @@ def check_pins(report, design):
     report.result("bit order", not unordered, f"{len(buses)} buses, {len(unordered)} out of order {unordered[:5]}")
 
 
-def check_chains(report, design, chains_path, chain_count):
+def read_spare_flops(report, path):
+    """Return the scan flops that the spare map lists, or None where the map is unreadable."""
+    header = None
+    flops = set()
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split(",")]
+        if header is None:
+            header = fields
+            if header != SPARE_MAP_HEADER:
+                report.result("spare map", False, f"{path}:{number}: header is not {','.join(SPARE_MAP_HEADER)}")
+                return None
+        elif len(fields) != len(header):
+            report.result("spare map", False, f"{path}:{number}: {len(fields)} fields, {len(header)} expected")
+            return None
+        elif fields[2].startswith("SDFH"):
+            flops.add(fields[1].replace("\\", ""))
+    if header is None:
+        report.result("spare map", False, f"{path} has no header line")
+        return None
+    return flops
+
+
+def check_chains(report, design, chains_path, chain_count, spare_flops=None):
     print("check_floorplan: scan chains", flush=True)
     chains = []
     for line in Path(chains_path).read_text().splitlines():
@@ -318,8 +343,18 @@ def check_chains(report, design, chains_path, chain_count):
     plain_flops = [name for name, (master, _) in design["components"].items()
                    if re.match(r"(DFF|SDFL|DHL|DLL)", master)]
     report.result("full scan", not plain_flops, f"{len(plain_flops)} registers without scan {plain_flops[:5]}")
+    spares = ""
+    if spare_flops is not None:
+        unplaced = sorted(spare_flops - scan_flops)
+        report.result("spare flops placed", not unplaced,
+                      f"{len(spare_flops)} spare flops in the map, {len(unplaced)} not placed as scan flops {unplaced[:5]}")
+        chained = sorted(spare_flops & set(listed))
+        report.result("spare flops off the chains", not chained,
+                      f"{len(chained)} of {len(spare_flops)} spare flops in chains {chained[:5]}")
+        scan_flops -= spare_flops
+        spares = f" outside the {len(spare_flops)} spare flops of the map"
     report.result("chain coverage", len(listed) == len(set(listed)) and set(listed) == scan_flops,
-                  f"{len(listed)} flops in chains, {len(scan_flops)} scan flops placed")
+                  f"{len(listed)} flops in chains, {len(scan_flops)} scan flops placed{spares}")
 
 
 def main():
@@ -329,10 +364,12 @@ def main():
     parser.add_argument("--placed-def", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spare-map", help="spare map, whose flops stay off the chains")
     arguments = parser.parse_args()
 
     report = Report()
-    for path in [arguments.settings, arguments.floorplan_def, arguments.placed_def, arguments.chains] + arguments.lef:
+    inputs = [arguments.settings, arguments.floorplan_def, arguments.placed_def, arguments.chains] + arguments.lef
+    for path in inputs + ([arguments.spare_map] if arguments.spare_map else []):
         if not Path(path).is_file():
             report.result("input", False, f"{path} is missing")
     if report.failures:
@@ -348,7 +385,13 @@ def main():
     halo = float(settings.get("macro_halo", ["0"])[0]) - 0.01
     check_macros(report, placed, sizes, macro_pins, halo)
     check_pins(report, placed)
-    check_chains(report, placed, arguments.chains, int(settings.get("scan_chain_count", ["8"])[0]))
+    spare_flops = None
+    if arguments.spare_map:
+        print(f"check_floorplan: reading {arguments.spare_map}", flush=True)
+        spare_flops = read_spare_flops(report, arguments.spare_map)
+        if spare_flops is None:
+            spare_flops = set()
+    check_chains(report, placed, arguments.chains, int(settings.get("scan_chain_count", ["8"])[0]), spare_flops)
 
     print(f"check_floorplan: {'FAILED, ' + str(report.failures) + ' checks' if report.failures else 'passed'}")
     return 1 if report.failures else 0

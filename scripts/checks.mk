@@ -4,7 +4,8 @@ CHECKS_LAYOUT_DIR ?= $(or $(LAYOUT_DIR),build/layout)
 ROUTED_DEF ?= $(CHECKS_LAYOUT_DIR)/6_final.def
 ROUTED_SPEF ?= $(CHECKS_LAYOUT_DIR)/6_final.spef
 UTILIZATION_DEF ?= $(ROUTED_DEF)
-CLOCK_CHECK = python3 scripts/clock_check.py --def $(ROUTED_DEF) --spef $(ROUTED_SPEF)
+CLOCK_CHECK_SPARES ?=
+CLOCK_CHECK = python3 scripts/clock_check.py --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) $(if $(CLOCK_CHECK_SPARES),--spare-map $(CLOCK_CHECK_SPARES))
 
 .PHONY: clock-check clock-check-fail utilization utilization-fail
 

@@ -83,7 +83,7 @@ def read_report(path):
         elif kind == "slew_limit":
             data["slew_limits"][words[1]] = float(words[2])
         elif kind == "unclocked":
-            data["unclocked"].append(words[1])
+            data["unclocked"].append((words[1], words[2].split(",") if len(words) > 2 else ["-"]))
         elif kind == "done":
             data["complete"] = True
     if scale is None:
@@ -98,6 +98,26 @@ def read_report(path):
     data["slews"] = [(pin, slew * scale, clocks) for pin, slew, clocks in data["slews"]]
     data["slew_limits"] = {clock: limit * scale for clock, limit in data["slew_limits"].items()}
     return data
+
+
+def read_spare_flops(path):
+    """Return the flops of a spare map, by instance name."""
+    if path is None:
+        return set()
+    if not path.is_file():
+        fail(f"no spare map {path}")
+    lines = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    if not lines or lines[0].split(",")[:3] != ["cluster", "instance", "master"]:
+        fail(f"{path}: no header line cluster,instance,master,...")
+    flops = set()
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split(",")
+        if len(fields) != 8:
+            fail(f"{path}: line not understood: {line}")
+        if fields[2].startswith(("SDFH", "DFF")):
+            flops.add(fields[1])
+    print(f"clock_check: {len(flops)} spare flops in {path.name}")
+    return flops
 
 
 def judge(data, limits, label):
@@ -143,8 +163,16 @@ def judge(data, limits, label):
     for clock, pins in sorted(data["macros"].items()):
         for pin, value in sorted(pins.items()):
             print(f"  {clock:8s} macro {pin} {value:7.1f} ps")
-    for pin in data["unclocked"]:
-        failed(f"register clock pin {pin} has no clock")
+    # a clock pin tied low passes only on a flop of the spare map
+    tied_spares = []
+    for pin, drivers in data["unclocked"]:
+        instance = pin.rsplit("/", 1)[0].replace("\\", "")
+        if instance in limits["spare_flops"] and len(drivers) == 1 and drivers[0].startswith("TIELO"):
+            tied_spares.append(pin)
+        else:
+            failed(f"register clock pin {pin} has no clock (driven by {','.join(drivers)})")
+    if tied_spares:
+        print(f"  {len(tied_spares)} spare flops of the map with their clock pin tied low")
 
     # registers on port paths against their clock's mean
     offsets = []
@@ -190,10 +218,10 @@ def judge(data, limits, label):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    layout = parser.add_mutually_exclusive_group(required=True)
+    layout = parser.add_mutually_exclusive_group()
     layout.add_argument("--def", dest="def_file", type=Path, help="routed layout (DEF)")
     layout.add_argument("--odb", type=Path, help="routed layout (OpenROAD database)")
-    parser.add_argument("--spef", action="append", required=True,
+    parser.add_argument("--spef", action="append", default=[],
                         help="parasitics, one file for every corner or CORNER=FILE")
     parser.add_argument("--mode", action="append",
                         help="MODE=SDC[,SDC] (default: func and shift from constraints/)")
@@ -207,11 +235,37 @@ def main():
     parser.add_argument("--port-offset", type=float, default=PORT_OFFSET_LIMIT_PS,
                         help="largest distance of a port register from its clock's mean arrival, ps")
     parser.add_argument("--slew", type=float, help="clock slew limit in ps, tighter than the constraints'")
+    parser.add_argument("--spare-map", type=Path,
+                        help="spare map (CSV); its flops may have their clock pin tied low")
+    parser.add_argument("--report", action="append", default=[],
+                        help="MODE_CORNER=FILE: judge a clock report already written, without a session")
     parser.add_argument("--free-port", action="append", default=None,
                         help="port whose case analysis is taken off (default scan_en)")
     args = parser.parse_args()
+    limits = {"insertion": dict(INSERTION_LIMITS_PS), "skew": args.skew,
+              "port_offset": args.port_offset, "slew": args.slew, "spare_flops": read_spare_flops(args.spare_map)}
+    for text in args.insertion:
+        clock, value = name_value(text, "--insertion")
+        limits["insertion"][clock] = float(value)
+
+    # judge reports already written
+    if args.report:
+        failures = []
+        for text in args.report:
+            label, path = name_value(text, "--report")
+            if not Path(path).is_file():
+                fail(f"no clock report {path}")
+            print(f"{label}:")
+            failures += judge(read_report(Path(path)), limits, label)
+        if failures:
+            print(f"clock_check: FAIL, {len(failures)} findings")
+            return 1
+        print("clock_check: PASS")
+        return 0
 
     # gather the inputs
+    if not (args.def_file or args.odb) or not args.spef:
+        fail("give the layout (--def or --odb) and its parasitics (--spef), or reports (--report)")
     layout_path = (args.def_file or args.odb).resolve()
     if not layout_path.is_file():
         fail(f"no layout {layout_path}")
@@ -240,12 +294,6 @@ def main():
         for path in files:
             if not path.is_file():
                 fail(f"no constraints file {path}")
-    limits = {"insertion": dict(INSERTION_LIMITS_PS), "skew": args.skew,
-              "port_offset": args.port_offset, "slew": args.slew}
-    for text in args.insertion:
-        clock, value = name_value(text, "--insertion")
-        limits["insertion"][clock] = float(value)
-
     free_ports = args.free_port if args.free_port is not None else ["scan_en"]
 
     # run every mode and corner, one session each

@@ -88,7 +88,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set kind [expr {[is_macro $cell] ? "macro" : "register"}]
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
-    puts $report "unclocked [get_full_name $pin]"
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    set driver_cells [lsort -unique [lmap driver $drivers {get_property [get_cells -of_objects $driver] ref_name}]]
+    set driven_by [expr {[llength $driver_cells] > 0 ? [join $driver_cells ,] : "-"}]
+    puts $report "unclocked [get_full_name $pin] $driven_by"
     continue
   }
   foreach clock $clocks {
