@@ -99,17 +99,24 @@ include eco/eco1.mk
 include tools/eco1.mk
 include scripts/eco1_checks.mk
 
+# Release 1.2: spare cells on the ECO 1 layout
+include tools/spares.mk
+include scripts/spares_checks.mk
+
 # Continuous integration: the bench, coverage and mutants, the flow through placement, equivalence
 # of the placed netlist, the early sign-off of the placed layout and the own checks
 PLACED_DEF := build/layout/3_place.def
 PLACED_NETLIST := build/layout/3_place.v
 SIGNOFF_CONFIG := signoff/cottbus_dpr.toml
 
-.PHONY: ci model-test bench-signoff early-signoff
+.PHONY: ci model-test bench-signoff lock-spares early-signoff
 
 ECO1_SIGNOFF_CONFIG := signoff/cottbus_dpr_eco1.toml
+SPARES_SIGNOFF_CONFIG := signoff/cottbus_dpr_spares.toml
 
-ci: model-test bench-signoff bench-signoff-eco1 store-check-fault vt-check-bad clock-wires-bad layout check-floorplan-bad check-floorplan-outline-bad early-signoff
+ci: model-test bench-signoff bench-signoff-eco1 lock-spares store-check-fault vt-check-bad clock-wires-bad \
+	spare-check-bad clock-check-spares-bad layout check-floorplan-bad check-floorplan-outline-bad check-floorplan-spares-bad \
+	early-signoff
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) vt-check VT_NETLIST=$(PLACED_DEF)
 	@echo "ci: every check passed"
@@ -125,19 +132,24 @@ bench-signoff:
 bench-signoff-eco1: eco1-src
 	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco1
 
+# Release 1.2 has release 1.1's function and bench, so only its lock is read here
+lock-spares:
+	signoff run $(SPARES_SIGNOFF_CONFIG) --only lock --out build/signoff/ci_lock_spares
+
 early-signoff: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early
 
 # Sign-off: every level from a clean checkout to GDS, the sign-off command, and the
-# project's own checks of what the command does not measure, for release 1.0 and for
-# ECO 1 on its routed database (release 1.1). Routing adds buffers, so
+# project's own checks of what the command does not measure, for release 1.0, for
+# ECO 1 on its routed database (release 1.1) and for the spare cells on that (release
+# 1.2). Routing adds buffers, so
 # the final utilization is held only loosely here; the starting 54% is held by the
 # floorplan check.
 UTILIZATION_MAX ?= 60
 
 .PHONY: signoff own-checks
 
-signoff: synth routed check-floorplan own-checks eco1 own-checks-eco1 handoff-eco1
+signoff: synth routed check-floorplan own-checks eco1 own-checks-eco1 handoff-eco1 spares own-checks-spares handoff-spares
 	signoff run $(SIGNOFF_CONFIG) -j 8
 	$(MAKE) handoff-check
 	$(MAKE) handoff-check-bad
@@ -145,6 +157,9 @@ signoff: synth routed check-floorplan own-checks eco1 own-checks-eco1 handoff-ec
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j 8
 	$(MAKE) handoff-check-eco1
 	$(MAKE) worst-paths-eco1
+	signoff run $(SPARES_SIGNOFF_CONFIG) -j 8
+	$(MAKE) handoff-check-spares
+	$(MAKE) worst-paths-spares
 
 own-checks: routed
 	$(MAKE) vt-check VT_NETLIST=build/layout/final.def
