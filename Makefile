@@ -159,6 +159,7 @@ signoff: synth routed check-floorplan own-checks eco1 own-checks-eco1 handoff-ec
 	$(MAKE) worst-paths-eco1
 	signoff run $(SPARES_SIGNOFF_CONFIG) -j 8
 	$(MAKE) handoff-check-spares
+	$(MAKE) handoff-check-spares-bad
 	$(MAKE) worst-paths-spares
 
 own-checks: routed

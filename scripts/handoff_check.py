@@ -150,8 +150,29 @@ def read_constraints_differ(written, signed):
                   + [f"sign-off only: {line}" for line in theirs - ours])
 
 
+def read_spare_flops(path):
+    """Return the flops of a spare map by instance name, or none without a map."""
+    if path is None:
+        return set()
+    if not path.is_file():
+        raise Failure(f"no spare map {path}")
+    rows = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    if not rows or rows[0].split(",")[:3] != ["cluster", "instance", "master"]:
+        raise Failure(f"{path}: no header line cluster,instance,master,...")
+    flops = set()
+    for row in rows[1:]:
+        fields = row.split(",")
+        if len(fields) != 8:
+            raise Failure(f"{path}: line not understood: {row}")
+        if fields[2].startswith(("SDFH", "DFF")):
+            flops.add(fields[1])
+    say(f"handoff-timing: {len(flops)} spare flops in {path.name}")
+    return flops
+
+
 def check_timing(args):
     layout_def = routed_def(args.layout)
+    spare_flops = read_spare_flops(args.spare_map)
     wanted = signoff_figures(args.report, layout_def)
     netlist = handoff_file(args.handoff, f"{TOP}.v", layout_def)
     failures = 0
@@ -197,6 +218,18 @@ def check_timing(args):
                 failures += 1
             unclocked = int(found.get("registers_without_rising_clock", -1))
             closed = int(found.get("closed_gates", -1))
+
+            # a register clock pin tied low passes only on a flop of the spare map
+            tied_spares = 0
+            for line in lines:
+                if line.startswith("UNCLOCKED "):
+                    words = line.split()
+                    instance = words[1].rsplit("/", 1)[0].replace("\\", "")
+                    if instance in spare_flops and words[2:] and words[2].startswith("TIELO") and "," not in words[2]:
+                        tied_spares += 1
+            if tied_spares:
+                say(f"handoff-timing: {label}: {tied_spares} spare flops of the map have their clock pin tied low")
+                unclocked -= tied_spares
             blocked = unclocked > 0 and closed > 0
             if unclocked < 0 or closed < 0:
                 say(f"handoff-timing: FAIL {label}: the session did not count its registers, see {log}")
@@ -632,6 +665,7 @@ def main():
     timing.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     timing.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     timing.add_argument("--extra-sdc", type=Path, help="constraints read after the hand-off SDC")
+    timing.add_argument("--spare-map", type=Path, help="spare map, whose flops may have their clock pin tied low")
     lef = commands.add_parser("lef", help="read the block LEF back")
     lef.add_argument("--lef", type=Path, help="a LEF other than the hand-off one")
     lef.add_argument("--pin-order", type=Path, help="the pin order file, by default the layout's")

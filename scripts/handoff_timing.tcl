@@ -49,6 +49,9 @@ foreach pin $registers {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
         incr unclocked
+        set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        set driver_cells [lsort -unique [lmap driver $drivers {get_property [get_cells -of_objects $driver] ref_name}]]
+        puts "UNCLOCKED [get_full_name $pin] [expr {[llength $driver_cells] > 0 ? [join $driver_cells ,] : "-"}]"
     }
 }
 figure registers [llength $registers]

@@ -129,7 +129,7 @@ check-floorplan-spares: spares-layout
 SPARES_HANDOFF_DIR := $(SPARES_DIR)/handoff
 SPARES_HANDOFF_ARGS = LAYOUT_DIR=$(SPARES_LAYOUT_DIR) HANDOFF_DIR=$(SPARES_HANDOFF_DIR) HANDOFF_LAYOUT_DONE=$(SPARES_LAYOUT_DIR)/spares.done
 
-.PHONY: handoff-spares handoff-check-spares worst-paths-spares
+.PHONY: handoff-spares handoff-check-spares handoff-check-spares-bad worst-paths-spares
 
 handoff-spares: spares-layout
 	$(MAKE) handoff $(SPARES_HANDOFF_ARGS)
@@ -137,14 +137,15 @@ handoff-spares: spares-layout
 
 handoff-check-spares: handoff-spares
 	$(MAKE) handoff-check $(SPARES_HANDOFF_ARGS) HANDOFF_SIGNOFF_REPORT=build/signoff/cottbus_dpr_spares/report.json \
-	  HANDOFF_CHECK_DIR=$(SPARES_DIR)/handoff_check \
+	  HANDOFF_CHECK_DIR=$(SPARES_DIR)/handoff_check HANDOFF_SPARE_MAP=$(SPARES_HANDOFF_DIR)/cottbus_dpr.spare_map.csv \
 	  HANDOFF_VT_NETLISTS="$(ECO1_SYNTH_DIR)/cottbus_dpr.v $(SPARES_LAYOUT_DIR)/final.v $(SPARES_HANDOFF_DIR)/cottbus_dpr.v"
 	cmp $(SPARES_MAP) $(SPARES_HANDOFF_DIR)/cottbus_dpr.spare_map.csv
 
 # Worst paths through the revision group, on the spare layout's sign-off parasitics
+# The group ends at the eight read data bits, so eight setup paths are listed.
 worst-paths-spares:
 	$(MAKE) worst-paths ROUTED_DEF=$(SPARES_LAYOUT_DIR)/final.def WORST_PATHS_DIR=$(SPARES_DIR)/worst_paths \
-	  SIGNOFF_PARASITICS=build/signoff/cottbus_dpr_spares/parasitics WORST_PATHS_THROUGH="revision_*"
+	  SIGNOFF_PARASITICS=build/signoff/cottbus_dpr_spares/parasitics WORST_PATHS_THROUGH="revision_*" WORST_PATHS_SETUP_COUNT=8
 
 # Expect the clock check to accept the map's tied spare flops and refuse an unmapped one
 clock-check-spares-bad:
@@ -160,4 +161,18 @@ clock-check-spares-bad:
 		echo "clock-check-spares-bad: unmapped tied flop refused as expected"; \
 	else \
 		echo "clock-check-spares-bad: the unmapped tied flop was not refused"; exit 1; \
+	fi
+
+# Expect the hand-off timing of the spare layout to refuse its tied spare flops without the map
+handoff-check-spares-bad: handoff-spares
+	@mkdir -p $(SPARES_DIR)/handoff_check_bad
+	@python3 scripts/handoff_check.py --handoff $(SPARES_HANDOFF_DIR) --layout $(SPARES_LAYOUT_DIR) \
+		--platform $(or $(PLATFORM_DIR),build/platform) --work $(SPARES_DIR)/handoff_check_bad \
+		timing --report build/signoff/cottbus_dpr_spares/report.json --modes func --corners FF \
+		> $(SPARES_DIR)/handoff_check_bad.log 2>&1; \
+	status=$$?; grep "FAIL" $(SPARES_DIR)/handoff_check_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "FAIL func FF: 64 registers get no rising clock edge" $(SPARES_DIR)/handoff_check_bad.log; then \
+		echo "handoff-check-spares-bad: tied spare flops without the map refused as expected"; \
+	else \
+		echo "handoff-check-spares-bad: the tied spare flops were not refused without the map"; exit 1; \
 	fi
