@@ -229,3 +229,80 @@ the ECO configuration, ``signoff/cottbus_dpr_eco1.toml``, in the clean-checkout
      - The Plan's scan table, the chain list and the Integration notes follow the ECO.
      - Scan shift of every chain on the ECO netlist (``make own-checks-eco1``); release
        note
+
+Release 1.2
+-----------
+
+The plan of release 1.2 (spare cells and a metal-programmable version byte) was
+reviewed against the release 1.1 project (Plan, Interface, Integration notes, the ECO 1
+patches and stage, the sign-off configurations and the project's own checks) before the
+change was made. Each finding below names the test or run that covers it. The figures
+come from the sign-off of ``signoff/cottbus_dpr_spares.toml`` and the project's checks
+of the spare layout in the clean-checkout ``make signoff`` named in the release note of
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare flops with ``CLK`` tied low: the project's clock check lists every
+       register clock pin and fails on the unclocked pins in both modes at every
+       corner, so ``make signoff`` fails, and the frozen ``clock_tree`` kind counts
+       every flop as a sink, so each spare flop shows as a change.
+     - serious
+     - The clock check accepts an unclocked pin only on a flop of the spare map whose
+       clock is driven by a ``TIELO`` cell, and fails on any other. The configuration's
+       ``[frozen]`` table excepts the spare flops from ``clock_tree``, with the reason.
+     - Clock check of the spare layout (``make own-checks-spares``: 64 tied spare flops
+       accepted) and its bad input ``make clock-check-spares-bad`` (an unmapped flop
+       with a tied clock fails; in CI); sign-off ``frozen``
+   * - S2
+     - About 60 ``SDFH`` spares on no chain: the floorplan check requires the chain
+       list to hold every ``SDFH*`` flop and fails.
+     - serious
+     - Chain coverage is every ``SDFH*`` flop less the spare map's flops, and a mapped
+       flop on a chain fails; the stage copies release 1.1's chain list into its
+       layout folder.
+     - Floorplan check and scan shift of every chain on the spare layout (``make
+       own-checks-spares``); ``make check-floorplan-spares-bad`` (a flop off the chains
+       fails unless the map holds it; in CI)
+   * - S3
+     - The size was stated three ways that disagree by a factor of two.
+     - minor
+     - One figure, derived from the 30 um pitch, the registers per cluster and the
+       cluster mix: 32 clusters of 18 cells, 576 cells and 64 flops, 1.1% of the logic
+       cell area.
+     - Plan (Spare cells, Size and grid); the spare check counts the map
+   * - S4
+     - The base figures were release 1.0's (5,973 um2).
+     - minor
+     - Release 1.1's figures: 6,009 um2 of logic cells, 36,828 cells.
+     - Plan (Spare cells)
+   * - S5
+     - A goal of ``cells_added`` equal to the spare map's count cannot hold: the
+       revision group adds gates and tie cells, and the frozen check counts only cells
+       with a connected pin, so an open tie cell does not count.
+     - minor
+     - The goal is the frozen check's figure for the spares and the revision group,
+       reconciled with the map in the run record.
+     - Sign-off ``goals``; run record of release 1.2
+   * - S6
+     - The ``xp`` sizes are on the project's dont-use list.
+     - minor
+     - Spares at x1 and up; a mux is an ``AO22x1`` with an inverter, since the kit has no
+       MUX2.
+     - Spare check (masters as planned, no dont-use master)
+   * - S7
+     - A tie count chosen "so that no tie net breaks a limit" follows from no limit,
+       since the tie cells have no capacitance limit and no fanout limit is set; the
+       four-state check runs on the RTL, not the layout.
+     - minor
+     - The tie count is a stated choice (8 inputs a tie); the four-state check is
+       release 1.1's RTL run.
+     - Plan (Spare cells, Ties and names)

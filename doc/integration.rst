@@ -4,13 +4,16 @@ Integration notes
 Cottbus-DPR is delivered as a hardened block with its layout, timing views,
 constraints and pin order. This document lists what the SoC around it must provide.
 
-Integrate release 1.1. It is release 1.0 with ECO 1, which adds the read-only register
-``DEFOCUS_COUNT`` at 0x06C and reads 0x44505202 from ``ID`` (0x44505201 in release
-1.0), made on the routed layout of release 1.0 (Plan, ECO 1). Ports, pins, pin order,
-outline, macros, clocks and modes are those of release 1.0, and so are the figures of
-this document unless a release is named. The scan chains grew (see Scan). ``make
-handoff-eco1`` writes the views of release 1.1 into ``build/eco1/handoff/``; ``make
-handoff`` still writes those of release 1.0 into ``build/handoff/``.
+Integrate release 1.2. It is release 1.1 with spare cells in the base layers and a
+version byte of ``ID`` that a metal-only change can set (Plan, Spare cells), placed on
+the routed layout of release 1.1. Its function, ports, pins, pin order, outline,
+macros, clocks, modes and scan chains are those of release 1.1, and ``ID`` still reads
+0x44505202. Release 1.1 is release 1.0 with ECO 1, which added the read-only register
+``DEFOCUS_COUNT`` at 0x06C and changed ``ID`` from 0x44505201 (Plan, ECO 1). The figures
+of this document are release 1.0's unless a release is named. ``make handoff-spares``
+writes the views of release 1.2 into ``build/spares/handoff/``, with the spare map;
+``make handoff-eco1`` and ``make handoff`` still write those of releases 1.1 and 1.0
+into ``build/eco1/handoff/`` and ``build/handoff/``.
 
 Clocks
 ------
@@ -106,14 +109,16 @@ Scan
 The block has 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted with
 ``scan_en`` high at up to 100 MHz. Every scan flop inverts, so a chain of odd length
 gives out its input inverted. The chain list of each release is written with its
-layout (``build/layout/scan_chains.txt``, ``build/eco1/layout/scan_chains.txt``).
+layout (``build/layout/scan_chains.txt``, ``build/eco1/layout/scan_chains.txt``,
+``build/spares/layout/scan_chains.txt``). Release 1.2 has release 1.1's chains; its
+spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Release 1.0
-     - Release 1.1
+     - Releases 1.1 and 1.2
    * - 0, 1
      - 930 flops, true
      - 936 flops, true
@@ -175,6 +180,9 @@ The kit has one set of extraction rules, so the two SPEF files hold the same
 parasitics, and you read the SS file for the TT corner too. They are extracted by
 OpenROAD, as at sign-off, because the router's own extraction gives the wires about 10%
 more capacitance.
+
+The hand-off of release 1.2 adds ``cottbus_dpr.spare_map.csv``, the spare map (see
+Spare cells).
 
 The supply pins are the M9 straps alone. The M8 straps of the block's grid end in
 narrow shapes on the east and west edges, which the abstract leaves under the M8
@@ -288,12 +296,39 @@ TT). The drop was analysed with the supply fed over every M9 pin shape of each r
 (30 for VDD, 33 for VSS) and with the macros drawing their specified power, so it is an
 estimate. The block draws about 80 mA from VDD on the workload at TT.
 
+Spare cells
+-----------
+
+Release 1.2 holds 32 clusters of spare cells, placed so that every register of the
+block lies within 30 um (Manhattan) of a cluster holding every kind. A cluster holds two
+``INVx1``, an ``INVx3``, a ``BUFx2``, a ``BUFx4``, two ``NAND2x1``, a ``NOR2x1``, an
+``AOI21x1``, an ``OAI21x1``, an ``XOR2x1``, an ``AO22x1``, two ``SDFHx1`` and four
+``TIELOx1``, all RVT. Every spare input, the flops' ``CLK``, ``D``, ``SE`` and ``SI``
+included, is tied low by a tie cell of its cluster, and every output is open, so no
+spare toggles and no spare flop is on the clock tree or a chain.
+
+The spare map (``cottbus_dpr.spare_map.csv``) lists every spare, tie and revision cell
+with its cluster, instance, master, kind, Vt, origin in um and tie net. Use it to pick
+the spares of a metal-only fix: take the nearest cells of the kinds you need, cut their
+inputs from the tie net, and wire them on M1 to M7. Clock a spare flop from the nearest
+ungated ``clk`` leaf and join it to a chain, which then grows by one flop and changes
+polarity. Every cell keeps its place, fill included, and the supply layers M8 and M9
+stay, so only the routing layers' masks change.
+
+The version byte ``ID[7:0]`` comes from a revision group by the register port. Each bit
+has a ``TIELOx1`` and a ``TIEHIx1`` (``revision_tielo<b>``, ``revision_tiehi<b>``), and
+its gate ``revision_gate<b>`` (``AO22x1``) takes the bit from one of them in a read of
+``ID``; the other's output is open. To set the byte of a metal-only release, move pin
+``B2`` of each changed bit's gate to that bit's other tie cell. Release 1.2 reads 0x02
+there, as release 1.1 does.
+
 Vt mix
 ------
 
-The routed block holds no SLVT cell. In release 1.1, 31,944 of its 36,828 logic cells
-are RVT (86.7%) and 4,884 LVT (13.3%), against the specification's 30% RVT at least;
-the ECO's 292 cells are all RVT. Release 1.0 has 31,652 RVT (86.6%) of 36,536. The
+The routed block holds no SLVT cell. In release 1.2, 32,549 of its 37,433 logic cells
+are RVT (87.0%) and 4,884 LVT (13.0%), against the specification's 30% RVT at least;
+the 605 spare, tie and revision cells are all RVT. Release 1.1 has 31,944 RVT (86.7%)
+of 36,828, and the ECO's 292 cells are all RVT. Release 1.0 has 31,652 RVT (86.6%) of 36,536. The
 clock tree buffers are LVT. Taps and fillers are counted apart.
 
 What was not checked

@@ -474,3 +474,188 @@ The ECO has its own sign-off configuration, ``signoff/cottbus_dpr_eco1.toml``, w
 same limits as the block's. Its frozen check starts from release 1.0's routed layout and
 keeps ports, pins, pin order, outline and placement, and its goals hold the cells moved
 at 0.
+
+Spare cells
+-----------
+
+Release 1.2 adds spare cells and makes the version byte of ``ID`` programmable in
+metal, so that the next functional change can be made in the metal layers alone. The
+function is release 1.1's, and ``ID`` still reads 0x44505202. No port, pin, clock,
+mode, macro, chain or outline changes, and no release 1.1 cell moves, changes size or
+goes. Release 1.1's routed database is rebuilt by ``make`` and stays signed off.
+
+Kinds
+~~~~~
+
+A small fix in this block is an enable, a clear, a decode term, a polarity or a mux
+in the register port, stream control or a unit's control path, now and then with a
+state bit. Each cluster holds one of each kind below and two of the two commonest. The
+dont-use list bars the ``xp`` sizes, so every kind is x1 or larger.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Count
+     - Use in a fix
+   * - ``INVx1``
+     - 2
+     - Polarity, and the select of a mux
+   * - ``INVx3``
+     - 1
+     - Polarity of a net with several loads or a longer wire
+   * - ``BUFx2``
+     - 1
+     - A repeater, or hold delay on a new path
+   * - ``BUFx4``
+     - 1
+     - A repeater for a wire across a channel
+   * - ``NAND2x1``
+     - 2
+     - Enables and decode terms, AND with an inverter
+   * - ``NOR2x1``
+     - 1
+     - Active-low terms, OR with an inverter
+   * - ``AOI21x1``
+     - 1
+     - An enable or clear term added to a signal in one cell
+   * - ``OAI21x1``
+     - 1
+     - The same with the other polarity
+   * - ``XOR2x1``
+     - 1
+     - Polarity select and compare bits (XNOR with an inverter)
+   * - ``AO22x1``
+     - 1
+     - A 2:1 mux with an inverter on the select, since the kit has no MUX2
+   * - ``SDFHx1``
+     - 2
+     - A state or pipeline bit; the design's own scan flop, so a fix keeps full scan
+   * - ``TIELOx1``
+     - 4
+     - Ties
+
+Every spare is RVT, like 87% of the release's logic. An unused spare leaks for the life
+of the part, and the paths that a functional fix touches are the RVT control paths; a
+fix that needs LVT speed would need new base layers anyway.
+
+Size and grid
+~~~~~~~~~~~~~
+
+A fix should reach a spare of every kind within 30 um (Manhattan) of any register, so
+that it wires in a few tens of microns on M2 to M5. A square grid leaves every point
+within half a pitch of a grid point in each axis, that is within one pitch in Manhattan
+distance, so the pitch equals the reach, 30 um. Centred on the core (212.5 by 104.0 um)
+the grid has 7 by 3 squares, and 21 of them hold registers; the rest lie over the
+macros.
+
+A fix is as likely at any register, so the clusters follow the registers: a square gets
+one cluster for every 400 of its registers, rounded up. Its registers are cut into
+strips of equal count from west to east, and each cluster sits at its strip's centroid.
+This puts two clusters in the dense squares of the disparity search and reconstruction
+to the east and of stream control and the register port in the south-west band, and
+moves the clusters of the macro row into the channels where its registers are. A
+cluster is placed within 27 um of every register, 3 um less than the reach, to leave
+room for legalization; the stage would add a cluster at any register beyond that, and
+none is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Pitch and reach
+     - 30 um
+   * - Registers per cluster
+     - 400
+   * - Clusters
+     - 32 (21 squares, 11 of them with two)
+   * - Cells per cluster
+     - 14 spares and 4 tie cells, 2.04 um2
+   * - Population
+     - 576 cells, 64 of them flops, 65.3 um2
+   * - Share of release 1.1's logic cell area (6,009 um2)
+     - 1.1%
+
+Release 1.1's routed utilization is 56.3% with the macros counted, and the macro
+channels hold 16% to 32% cell area, so the rows have room for a cluster everywhere
+outside the macro halos.
+
+Ties and names
+~~~~~~~~~~~~~~
+
+Every spare input is tied low through a ``TIELOx1`` of its own cluster, and every
+output is left open. The two flops' ``CLK``, ``D``, ``SE`` and ``SI`` share one tie
+cell, so no spare flop toggles, none is on a chain and the clock tree is unchanged. The
+gates' 23 inputs are packed onto three more tie cells, whole cells at a time, largest
+first, up to 8 inputs a tie. The kit's tie cells carry no capacitance limit and the
+constraints set no fanout limit, so 8 is a choice: it keeps each tie net inside the
+cluster and short, and a fix that takes a gate cuts its inputs from one net.
+
+A spare is named ``spare_<cluster>_<kind>_<n>`` (``spare_c07_nand2x1_1``) and a tie cell
+``spare_<cluster>_tie<n>``, on the net ``spare_<cluster>_low<n>``. Clusters are numbered
+``c00`` upward from the south-west. Every spare is dont_touch in the flow, so that no
+repair or resize takes one. The stage writes the spare map (cluster, instance, master,
+Vt, location, tie net), which is part of the hand-off views.
+
+Version byte
+~~~~~~~~~~~~
+
+``ID[7:0]`` comes from a revision group of its own in the register port's cluster
+(``c03``). For each bit ``b`` the group has a ``TIELOx1``, a ``TIEHIx1`` and an
+``AO22x1`` in front of the D pin of read data bit ``b``:
+
+``rdata_next[b] = (rdata_next_release[b] & ~read_id) | (read_id & tie_b)``
+
+One of the two tie cells drives ``tie_b`` and the other's output is open, so that a
+later metal-only change flips the bit by moving the gate's input from one tie output
+to the other, with no new cell. ``read_id`` is the register port's load of a read of
+``ID``: state ``READ_EXECUTE`` (6), word address 0, out of reset. Two ``AND5x1`` gates
+decode the request address from its registers' QN pins, a ``NOR2x1`` and a third
+``AND5x1`` add the state and a tap of the reset tree, and an ``INVx1`` gives
+``~read_id``. The group has 29 cells. The read value is unchanged (0x44505202); the
+equivalence check of the release 1.2 netlist against release 1.1's synthesis proves
+it, and the bench reads ``ID``. The path runs on ``reg_clk``, with its 2.5 ns period.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A later fix may change the routing layers M1 to M7 and their vias. Every cell keeps its
+master and its place, fill included, and the supply layers M8 and M9 stay. A fix:
+
+#. takes the nearest spares of the kinds it needs and cuts their inputs from the tie
+   net;
+#. clocks a spare flop from the nearest ungated ``clk`` leaf, as ECO 1 did, and joins
+   it to a chain between two flops of that chain (the chain grows by one flop and
+   changes polarity, so the chain list and the Integration notes follow);
+#. flips a bit of ``ID[7:0]`` by moving the revision gate's ``B2`` to the bit's other
+   tie cell;
+#. is signed off in a configuration of its own whose ``[frozen]`` table starts from
+   release 1.2's routed layout and keeps ``base_layers``, ``clock_tree`` (with the used
+   flops excepted as new sinks), ports, pins, pin order and outline, and holds the
+   layers M8 and M9.
+
+Method
+~~~~~~
+
+The spare stage (``flow/spares.tcl``, settings in ``flow/spares_settings.tcl``) starts
+from release 1.1's routed database as ``make`` rebuilds it and:
+
+#. finds the registers by type, groups them by grid square and places the clusters;
+#. creates each cluster's spares and tie cells at its point and ties the inputs;
+#. decodes a read of ``ID`` from the register port's registers and a reset tap, and
+   moves the D pins of read data bits 7:0 onto the revision gates;
+#. legalizes the new cells alone, every release cell locked, and measures the reach of
+   every register;
+#. routes the new and changed nets incrementally, places fill again, copies release
+   1.1's chain list and pin order, and prints setup and hold of each mode and corner
+   before and after, and the cells added, removed and moved;
+#. writes the spare map.
+
+Release 1.2 has its own sign-off configuration, ``signoff/cottbus_dpr_spares.toml``,
+with the same limits as the block's, release 1.1's design description and its
+synthesized netlist as the reference. Its frozen check starts from release 1.1's routed
+layout, keeps ports, pins, pin order, outline, placement and the clock tree and holds
+the layers M8 and M9; the spare flops are excepted from the clock tree, since they are
+added sinks whose clock is tied. The goals hold the cells moved, resized and removed at
+0 and the cells added at the frozen check's figure (Run record of release 1.2).

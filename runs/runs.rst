@@ -144,3 +144,12 @@ gives each mode.
      - 0
      - 0
      - 12,329 with macros; 292 cells added, 0 moved, 407 nets rerouted
+   * - `Spare cells on the routed release <12_spares.rst>`_, release 1.2
+     - 16c56c3
+     - spares routed, SIGNOFF PASS of the spare configuration
+     - +107.3 (revision paths +407.6)
+     - 0
+     - func +6.9, shift +6.9
+     - 0
+     - 0
+     - 12,397 with macros; 597 cells added, 0 moved, 213 nets rerouted

@@ -27,3 +27,17 @@ cottbus_dpr_eco1,setup_slack_ns,0.107296
 cottbus_dpr_eco1,synth_cells,33021
 cottbus_dpr_eco1,timed_endpoints,33716
 cottbus_dpr_eco1,wire_length_um,206057
+cottbus_dpr_spares,bench_latency_excess_cycles,31
+cottbus_dpr_spares,bench_pixels_per_kcycle,2000
+cottbus_dpr_spares,cell_area_um2,6076.65
+cottbus_dpr_spares,core_area_um2,22088.3
+cottbus_dpr_spares,die_area_um2,23474
+cottbus_dpr_spares,excepted_endpoints,0
+cottbus_dpr_spares,exceptions,2
+cottbus_dpr_spares,hold_slack_ns,0.006861
+cottbus_dpr_spares,period_ns,1.25
+cottbus_dpr_spares,power_mw,56.3643
+cottbus_dpr_spares,setup_slack_ns,0.107295
+cottbus_dpr_spares,synth_cells,33021
+cottbus_dpr_spares,timed_endpoints,33716
+cottbus_dpr_spares,wire_length_um,206613
