@@ -261,7 +261,9 @@ Registers
      - RO
      - 31:0
      - 0x44505202
-     - Block identifier and version (0x44505201 in release 1.0)
+     - Block identifier (31:8) and version (7:0); 0x44505201 in release 1.0. From
+       release 1.2 on, bits 7:0 can be changed by a metal-only release (Plan, Spare
+       cells)
    * - 0x004
      - ``CONTROL``
      - RW

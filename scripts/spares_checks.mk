@@ -3,7 +3,7 @@
 SPARES_LAYOUT_DIR ?= $(or $(BUILD_DIR),build)/spares/layout
 SPARES_SETTINGS ?= flow/spares_settings.tcl
 SPARE_CHECK_DIR ?= $(or $(BUILD_DIR),build)/spare_check
-SPARE_CASES := tests/cases/spares
+SPARE_CASES := tests/spares
 
 # The LEFs are globbed by the shell, since the platform may be built by the same make call.
 SPARE_CHECK_PLATFORM ?= $(or $(PLATFORM_DIR),build/platform)
