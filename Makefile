@@ -132,9 +132,11 @@ bench-signoff:
 bench-signoff-eco1: eco1-src
 	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco1
 
-# Release 1.2 has release 1.1's function and bench, so only its lock is read here
-lock-spares:
-	signoff run $(SPARES_SIGNOFF_CONFIG) --only lock --out build/signoff/ci_lock_spares
+# Release 1.2 has release 1.1's function and bench, so only its lock and design
+# description are read here; a run of the lock alone judges nothing where no lock is
+# installed beside the checkout, and fails
+lock-spares: eco1-src
+	signoff run $(SPARES_SIGNOFF_CONFIG) --only lock,design --out build/signoff/ci_lock_spares
 
 early-signoff: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early
