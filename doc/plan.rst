@@ -546,18 +546,19 @@ A fix should reach a spare of every kind within 30 um (Manhattan) of any registe
 that it wires in a few tens of microns on M2 to M5. A square grid leaves every point
 within half a pitch of a grid point in each axis, that is within one pitch in Manhattan
 distance, so the pitch equals the reach, 30 um. Centred on the core (212.5 by 104.0 um)
-the grid has 7 by 3 squares, and 21 of them hold registers; the rest lie over the
-macros.
+the grid has 7 by 3 squares, and every square holds registers, those under the macro
+row only in its channels. A register near the core's edge joins the nearest square.
 
 A fix is as likely at any register, so the clusters follow the registers: a square gets
-one cluster for every 400 of its registers, rounded up. Its registers are cut into
-strips of equal count from west to east, and each cluster sits at its strip's centroid.
-This puts two clusters in the dense squares of the disparity search and reconstruction
-to the east and of stream control and the register port in the south-west band, and
-moves the clusters of the macro row into the channels where its registers are. A
-cluster is placed within 27 um of every register, 3 um less than the reach, to leave
-room for legalization; the stage would add a cluster at any register beyond that, and
-none is needed.
+one cluster for every 400 of its registers, rounded up, which keeps the population near
+1% of the logic cell area. The square's registers are cut into strips of equal count
+from west to east, and each cluster sits at its strip's centroid. This puts two
+clusters in the dense squares of the disparity search and reconstruction to the east
+and of stream control and the register port in the south-west band, and moves the
+clusters of the macro row into the channels where its registers are. Every register
+must lie within 27 um of a cluster's point, 3 um less than the reach, to leave room for
+legalization; the stage adds a cluster at any register beyond that, and none was
+needed.
 
 .. list-table::
    :header-rows: 1
@@ -594,7 +595,7 @@ cluster and short, and a fix that takes a gate cuts its inputs from one net.
 
 A spare is named ``spare_<cluster>_<kind>_<n>`` (``spare_c07_nand2x1_1``) and a tie cell
 ``spare_<cluster>_tie<n>``, on the net ``spare_<cluster>_low<n>``. Clusters are numbered
-``c00`` upward from the south-west. Every spare is dont_touch in the flow, so that no
+from ``c00`` in 30 um bands from the south, west to east in each band. Every spare is dont_touch in the flow, so that no
 repair or resize takes one. The stage writes the spare map (cluster, instance, master,
 Vt, location, tie net), which is part of the hand-off views.
 
@@ -615,7 +616,9 @@ decode the request address from its registers' QN pins, a ``NOR2x1`` and a third
 ``AND5x1`` add the state and a tap of the reset tree, and an ``INVx1`` gives
 ``~read_id``. The group has 29 cells. The read value is unchanged (0x44505202); the
 equivalence check of the release 1.2 netlist against release 1.1's synthesis proves
-it, and the bench reads ``ID``. The path runs on ``reg_clk``, with its 2.5 ns period.
+it, and the bench reads ``ID``. The decode ends at the read data registers on
+``reg_clk``; its longest path starts at the reset register on ``clk`` one ``clk``
+period earlier and has 407.6 ps of setup slack at SS (Run record of release 1.2).
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
