@@ -220,6 +220,25 @@ from ``reset_q`` (``clk``) through the reset tap and the decode to
 ``defocus_count[2]`` to ``u_regs.axi_rdata[2]`` through ``revision_gate2``, +60.4 ps at
 FF in both modes.
 
+Sign-off
+--------
+
+The clean-checkout ``make signoff`` of commit 3305e97 (release 1.2) rebuilt this layout
+byte for byte and signed it off; excerpt of its run of
+``signoff/cottbus_dpr_spares.toml``:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 100 s
+    PASS  slack        36 of 36 items passed, 113 s
+    PASS  frozen       9 of 9 items passed, 117 s
+            note: clock_tree: frozen.except allows 64 changes
+    PASS  clocks       13 of 13 items passed, 252 s
+    PASS  routing      6 of 6 items passed, 272 s
+    PASS  gatesim      22 of 22 items passed, 682 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS cottbus_dpr_spares: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
 Checks of the spare layout
 --------------------------
 

@@ -145,7 +145,7 @@ gives each mode.
      - 0
      - 12,329 with macros; 292 cells added, 0 moved, 407 nets rerouted
    * - `Spare cells on the routed release <12_spares.rst>`_, release 1.2
-     - 16c56c3
+     - 698a6c0
      - spares routed, SIGNOFF PASS of the spare configuration
      - +107.3 (revision paths +407.6)
      - 0
