@@ -260,10 +260,10 @@ Registers
      - ``ID``
      - RO
      - 31:0
-     - 0x44505202
-     - Block identifier (31:8) and version (7:0); 0x44505201 in release 1.0. From
-       release 1.2 on, bits 7:0 can be changed by a metal-only release (Plan, Spare
-       cells)
+     - 0x44505203
+     - Block identifier (31:8) and version (7:0); 0x44505201 in release 1.0,
+       0x44505202 in releases 1.1 and 1.2. From release 1.2 on, bits 7:0 can be
+       changed by a metal-only release (Plan, Spare cells)
    * - 0x004
      - ``CONTROL``
      - RW
@@ -279,9 +279,10 @@ Registers
    * - 0x00C
      - ``STATUS``
      - RO
-     - 0 ``COMMIT_PENDING``, 1 ``FRAME_ACTIVE``, 2 ``FLUSH_ACTIVE``
+     - 0 ``COMMIT_PENDING``, 1 ``FRAME_ACTIVE``, 2 ``FLUSH_ACTIVE``, 3
+       ``COUNT_READY``
      - 0
-     - See below
+     - See below; bit 3 from release 1.3 (see `Count ready`_)
    * - 0x010
      - ``ERROR``
      - W1C
@@ -413,6 +414,65 @@ last completed frame whose ``FLAG(j, q)`` (Processing document, Disparity search
 The count lives in the ``clk`` domain with the other datapath state, and the register
 port reads it as a level, timed as one ``clk`` cycle like every other path between the
 two clocks.
+
+Count ready
+~~~~~~~~~~~
+
+``STATUS.COUNT_READY`` is added in release 1.3. It is 1 while ``DEFOCUS_COUNT`` holds
+a completed frame's count that no read of ``DEFOCUS_COUNT`` has returned, so that
+firmware can tell a new count from an old one. Two frames can give the same count, and
+``FRAME_COUNT`` counts frames started, not completed.
+
+* It is set at edge ``E`` of every completed frame (see `Defocused-quad count`_),
+  whatever the count. A count of 0 and a count equal to the previous one set it too.
+* A read of ``DEFOCUS_COUNT`` that returns the new count clears it. A read that
+  returns the previous count leaves it set. After any read of ``DEFOCUS_COUNT``,
+  ``COUNT_READY`` is therefore 1 exactly when a frame has completed after the returned
+  count was taken. Where a set and a clear meet at one ``clk`` edge, the set wins.
+* Reads of other registers, every write (``STATUS`` and ``DEFOCUS_COUNT`` are read-only,
+  so a write to them is ignored and returns OKAY), an abandoned frame, and clearing
+  ``ENABLE`` before the flush starts leave it unchanged. A frame whose flush completes
+  after ``ENABLE`` is cleared sets it.
+* ``rst_n`` clears it. A read of ``STATUS`` that executes while ``rst_n`` is applied
+  returns 0 in every bit, bit 3 included.
+* Two frames that complete with no read of ``DEFOCUS_COUNT`` between them leave it set,
+  and ``DEFOCUS_COUNT`` holds the later count. The earlier count is lost, and no bit
+  records the loss, so firmware must read ``DEFOCUS_COUNT`` once a frame.
+
+The flag lives in the ``clk`` domain beside ``DEFOCUS_COUNT``. A read is accepted at a
+``reg_clk`` edge ``A`` and samples the register at ``A`` + 2 ``clk`` cycles, and the
+clear acts at both ``clk`` edges of the ``reg_clk`` cycle in between. A frame whose
+``E`` falls on either of those edges therefore wins over the clear. The outcome of a
+read accepted ``k`` ``clk`` cycles after ``E`` (``A`` = ``E`` + ``k``) is the same on
+both phases of ``reg_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``k``
+     - ``DEFOCUS_COUNT`` read returns
+     - ``COUNT_READY`` after the read
+     - ``STATUS`` read returns bit 3
+   * - -3 or earlier
+     - previous count
+     - 1, set at ``E``
+     - value before ``E``
+   * - -2
+     - previous count
+     - 1, set at ``E``, which wins over the clear at ``A`` + 2
+     - value before ``E``
+   * - -1
+     - new count
+     - 0, set at ``E`` = ``A`` + 1, cleared at ``A`` + 2
+     - 1
+   * - 0 or later
+     - new count
+     - 0
+     - 1, unless a read of ``DEFOCUS_COUNT`` after ``E`` has cleared it
+
+A typical interrupt-free loop polls ``STATUS`` until ``COUNT_READY`` is 1, then reads
+``DEFOCUS_COUNT``. The flag is then 0 unless another frame completed after that read
+was accepted, in which case the next poll finds it set again with the newer count.
 
 Staging and commit
 ~~~~~~~~~~~~~~~~~~

@@ -369,19 +369,28 @@ from ``scan_in[i]`` to ``scan_out[i]``.
 
    * - Chains
      - Release 1.0
-     - Release 1.1
+     - Releases 1.1 and 1.2
+     - Release 1.3
    * - 0, 1
      - 930 flops, true
+     - 936 flops, true
      - 936 flops, true
    * - 2, 3
      - 930 flops, true
      - 935 flops, inverted
-   * - 4 to 7
+     - 935 flops, inverted
+   * - 4 to 6
      - 929 flops, inverted
      - 935 flops, inverted
+     - 935 flops, inverted
+   * - 7
+     - 929 flops, inverted
+     - 935 flops, inverted
+     - 936 flops, true
 
 Release 1.1 adds the 46 registers of ECO 1: 5 or 6 to each chain, so that the chains
-stay balanced within one flop.
+stay balanced within one flop. Release 1.2's spare flops are on no chain. Release 1.3
+cuts the count-ready flag, a spare flop, into chain 7.
 
 ECO 1: defocused-quad count
 ---------------------------
@@ -662,3 +671,113 @@ layout, keeps ports, pins, pin order, outline, placement and the clock tree and 
 the layers M8 and M9; the spare flops are excepted from the clock tree, since they are
 added sinks whose clock is tied. The goals hold the cells moved, resized and removed at
 0 and the cells added at the frozen check's figure (Run record of release 1.2).
+
+ECO 2: count-ready flag
+-----------------------
+
+Release 1.3 adds ``STATUS.COUNT_READY`` (Interface document, Count ready) and
+identifier 0x44505203. It is made in the metal and via layers alone, from release
+1.2's spare cells and revision group, on release 1.2's routed database, which stays as
+it is and is still built and signed off. No cell is added, removed, moved or resized,
+fill included, and no port, pin, clock, mode, macro, outline or supply layer changes.
+
+Function
+~~~~~~~~
+
+The flag is one register in the ``clk`` domain, beside the ``DEFOCUS_COUNT`` snapshot
+in ``dpr_defocus_count``:
+
+``flag_next = ~rst & (frame_done | (flag & ~count_read))``
+
+``frame_done`` is the snapshot's load (the ``pix_out_eof`` beat), so the flag is set
+at the same edge ``E`` as the count, and the set wins over the clear. ``count_read``
+comes from the register port: state ``READ_EXECUTE`` (6) with word address 0x01B, a
+level of one ``reg_clk`` cycle that the flag sees at two ``clk`` edges. It is timed as
+one ``clk`` cycle, like every path between the two clocks, and needs no exception. Bit 3
+of ``STATUS`` reads the flag. The RTL change is a patch applied after ECO 1's.
+
+Logic from spares
+~~~~~~~~~~~~~~~~~
+
+The stage builds the change from 12 spare gates and one spare flop. The clusters have
+no AND or OR gate, so two inputs joined on one net make an ``AOI21x1`` a NOR2, an
+``OAI21x1`` a NAND2 and an ``AO22x1`` an AO21 or an OR2. The read decode reuses the
+revision group's nets for address bits 9:5 clear and state bits 2:1 set, and its tap of
+the reset tree, and takes address bits 4:0 and state bit 0 from the port's registers
+at their QN pins. One term (a read of word 0x003 or 0x01B executing, out of reset) is
+shared, and address bits 4:3 tell ``STATUS`` from ``DEFOCUS_COUNT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function
+     - Cluster
+   * - ``read_common``
+     - ``READ_EXECUTE``, out of reset, address bits 9:5 clear and bits 2:0 = 011
+     - ``c02`` (6 gates)
+   * - ``readback_next``
+     - read data bit 3 ahead of the revision gate: the release's value, or the flag in
+       a read of ``STATUS``
+     - ``c03`` (4 gates)
+   * - ``flag_next``
+     - ``load_enable | (reset_n & flag & ~(read_common & address bits 4:3 set))``
+     - ``c04`` (2 gates and the flop)
+
+The snapshot's load enable (``~rst & frame_done``, an ``AND2`` of ECO 1) is found by
+query as the AND of nets of the reset register's and the ``pix_out_eof`` register's
+trees that reaches the ``DEFOCUS_COUNT`` registers. The read-back term carries the
+reset, as the ``ID`` decode does, so a ``STATUS`` read that executes under reset
+returns 0 in bit 3. The flag is stored true: ``D`` takes ``flag_next``, and ``QN``, the
+flop's only output, is read as ``~flag``, so equivalence matches it with the RTL's
+register. Bit 0 of the revision group moves from ``revision_tielo0`` to
+``revision_tiehi0``, so ``ID[7:0]`` reads 0x03.
+
+Clock leaf and chain
+~~~~~~~~~~~~~~~~~~~~
+
+A new sink delays every register of its leaf, and ECO 1's new sinks broke hold on the
+stream control's port paths until buffers were added. The stage therefore times the
+eight ungated ``clk`` leaves nearest the flop with the flop on each, on estimated wires
+before the route, and takes the nearest one whose endpoints keep 15 ps of FF hold slack
+in both modes. The flop's ``SE`` joins the scan-enable net of its chain neighbour. It
+is cut into the link of a 935-flop chain with the shortest detour, so chain 7 grows to
+936 flops and its polarity turns true; chains 0 and 1 already hold 936 and are not
+eligible. The chain list of release 1.3 is written from the layout.
+
+Repair uses spare buffers only (``BUFx2``, then ``BUFx4``), reconnected in metal, in
+front of an endpoint of the change or of the flop's leaf whose FF hold falls under the
+flow's hold margin of 10 ps. In release 1.3 no endpoint needed one.
+
+Method
+~~~~~~
+
+The stage (``flow/eco2.tcl``, settings in ``flow/eco2_settings.tcl``) starts from
+release 1.2's routed database as ``make`` rebuilds it and:
+
+#. finds the nets that it joins by name and by query, and reads release 1.2's spare
+   map and chain list;
+#. chooses the flag's flop and chain link, and the gates, nearest first, with the
+   planned master before a joined-input one and a cost on a choice that takes the last
+   loads of a cluster tie cell;
+#. lifts each used input off its tie net and connects the gates, the flop and
+   revision bit 0;
+#. chooses the ``clk`` leaf and repairs hold, as above;
+#. routes only the new and changed nets incrementally on M2 to M7, leaves every cell
+   and the fill in place, and prints setup and hold of each mode and corner before,
+   connected and after;
+#. writes the chain list, the spare map of release 1.3 (every row whose connections
+   changed is written from the layout) and the list of used spares with what each
+   does, and prints the cells added, removed, moved and resized (all 0) and the tie
+   cells whose load appeared or went.
+
+Release 1.3 has its own sign-off configuration, ``signoff/cottbus_dpr_eco2.toml``, with
+the same limits as the block's, its own design description (``eco/eco2/design.json``)
+and the synthesis of the patched RTL as the reference. Its frozen check starts from
+release 1.2's routed layout, keeps ports, pins, pin order, outline, ``base_layers`` and
+the clock tree, with the flag's flop excepted as a new sink, and holds the layers M8 and
+M9. The frozen check counts a cell only while a signal pin is connected, so the move of
+bit 0 shows as one cell added (``revision_tiehi0``) and one removed
+(``revision_tielo0``); the goals hold these at exactly 1 and the cells moved and
+resized at 0. Every cluster tie cell keeps a load.
+
