@@ -413,7 +413,7 @@ $scan_input connect $flag_n
 [$flag_flop findITerm SE] connect [pin_net $after SE]
 set chains [lreplace $chains $flag_chain $flag_chain \
     [linsert [lindex $chains $flag_chain] $flag_index $flag_flop]]
-dict set used [$flag_flop getName] "count-ready flag register"
+dict set used [$flag_flop getName] "count-ready flag register: D eco2_flag_next and QN eco2_count_ready_n"
 
 # Nets of the change
 set nets [dict create \
@@ -425,23 +425,35 @@ set nets [dict create \
 puts "eco2: flag reset from [[dict get $nets flag_reset] getName]"
 
 # Logic of the change, one spare gate a line
-# Each line gives the output net, the function, its inputs and where the gate belongs.
-# The read of word 0x003 (STATUS) or 0x01B (DEFOCUS_COUNT) in READ_EXECUTE shares the
-# decode of bits 9:0 except 4:3, and the reset term in it keeps bit 3 at 0 in a read that
-# executes under reset.
+# Each line gives the output net, the function, its inputs, where the gate belongs and
+# what it gives. An ao21 of a, b and c is (a & b) | c. The read of word 0x003 (STATUS) or 0x01B (DEFOCUS_COUNT) in
+# READ_EXECUTE shares the decode of every address bit but 4:3, and the reset term in it
+# keeps bit 3 at 0 in a read that executes under reset.
 set logic {
     high_state_n    nand2 {address_high state_high}        port
+        "not (address bits 9:5 clear and state bits 2:1 set)"
     execute_n       nand2 {state_0_n port_reset}           port
+        "not (state bit 0 clear and out of reset)"
     window_n        or2   {high_state_n execute_n}         port
+        "no read executing at address bits 9:5 clear"
     address_01      nor2  {address_0_n address_1_n}        port
+        "address bits 1:0 set"
     address_low_n   nand2 {address_01 address_2_n}         port
+        "not address bits 2:0 = 011"
     read_common     nor2  {window_n address_low_n}         port
+        "read of word 0x003 or 0x01B executing out of reset"
     address_34_n    nand2 {address_3_n address_4_n}        port
+        "not address bits 4:3 clear"
     address_34      nor2  {address_3_n address_4_n}        port
+        "address bits 4:3 set"
     status_flag     nor2  {address_34_n flag_n}            readback
+        "address bits 4:3 clear and flag set"
     readback_next   ao21  {read_common status_flag readback_release} readback
+        "read data bit 3 with the flag in a read of STATUS"
     flag_kept       aoi21 {read_common address_34 flag_n}  flag
-    flag_next       ao21  {load_enable flag_reset flag_kept} flag
+        "flag kept unless a read of DEFOCUS_COUNT executes"
+    flag_next       ao21  {flag_reset flag_kept load_enable} flag
+        "next flag: set by the count's load and kept out of reset"
 }
 set anchors [dict create port $port_point readback $readback_point flag [centre $flag_flop]]
 
@@ -512,21 +524,21 @@ proc pick_spare {function point} {
 # joined; inputs that the function leaves unused stay on the tie.
 set order {}
 foreach function {aoi21 ao21 or2 nor2 nand2} {
-    foreach {output kind inputs anchor} $logic {
+    foreach {output kind inputs anchor purpose} $logic {
         if {$kind eq $function} {
             lappend order $output
         }
     }
 }
-foreach {output kind inputs anchor} $logic {
+foreach {output kind inputs anchor purpose} $logic {
     if {![dict exists $nets $output]} {
         dict set nets $output [odb::dbNet_create $block "eco2_$output"]
     }
 }
 set readback_next [dict get $nets readback_next]
 foreach output $order {
-    set entry [lsearch -inline -exact -index 0 [lmap {o k i a} $logic {list $o $k $i $a}] $output]
-    lassign $entry output kind inputs anchor
+    set entry [lsearch -inline -exact -index 0 [lmap {o k i a p} $logic {list $o $k $i $a $p}] $output]
+    lassign $entry output kind inputs anchor purpose
     set inst [pick_spare $kind [dict get $anchors $anchor]]
     set master [[$inst getMaster] getName]
     lift $inst
@@ -536,7 +548,7 @@ foreach output $order {
         $iterm disconnect
         $iterm connect $net
     }
-    dict set used [$inst getName] "$kind giving $output"
+    dict set used [$inst getName] "[string toupper $kind] into eco2_$output: $purpose"
     puts "eco2: [$inst getName] ($master, [lindex [dict get $spares [$inst getName]] 0]) is $kind of\
         [join $inputs {, }] into eco2_$output"
 }
@@ -737,6 +749,11 @@ extract_scenes $layout_dir/final
 report_scene_timing eco2_after
 lassign [hold_slack [change_endpoints]] worst worst_pin
 puts [format "eco2: worst FF hold of the change's endpoints and the flag's leaf %.1f ps at %s, after the route" $worst [pin_label $worst_pin]]
+foreach pin [lrange [change_endpoints] end-3 end] {
+    lassign [hold_slack [list $pin]] hold
+    set path [find_timing_paths -to $pin -path_delay max -scenes func_SS]
+    puts [format "eco2: endpoint %s hold %.1f ps at FF, setup %.1f ps at SS (func)" [get_full_name $pin] $hold [get_property $path slack]]
+}
 
 # Write the chain list from the layout
 # Each chain is followed from its scan input through the SI pins that each QN reaches.
