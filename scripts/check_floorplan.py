@@ -10,6 +10,7 @@ MACRO_ORDER = ["table_even", "table_odd", "row_0", "row_1", "row_2", "row_3", "r
 SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
 EDGE_TOLERANCE = 0.5
 SPARE_MAP_HEADER = ["cluster", "instance", "master", "kind", "vt", "x_um", "y_um", "tie_net"]
+USED_HEADER = ["cluster", "instance", "master", "kind", "function"]
 
 # Outline frozen at RTL freeze, in um
 FROZEN_DIE = (0.0, 0.0, 216.81, 108.27)
@@ -317,7 +318,31 @@ def read_spare_flops(report, path):
     return flops
 
 
-def check_chains(report, design, chains_path, chain_count, spare_flops=None):
+def read_used_spares(report, path):
+    """Return the spares that a used list names, or None where the list is unreadable."""
+    header = None
+    used = set()
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split(",")]
+        if header is None:
+            header = fields
+            if header != USED_HEADER:
+                report.result("used spares", False, f"{path}:{number}: header is not {','.join(USED_HEADER)}")
+                return None
+        elif len(fields) != len(header):
+            report.result("used spares", False, f"{path}:{number}: {len(fields)} fields, {len(header)} expected")
+            return None
+        else:
+            used.add(fields[1].replace("\\", ""))
+    if header is None:
+        report.result("used spares", False, f"{path} has no header line")
+        return None
+    return used
+
+
+def check_chains(report, design, chains_path, chain_count, spare_flops=None, used=None):
     print("check_floorplan: scan chains", flush=True)
     chains = []
     for line in Path(chains_path).read_text().splitlines():
@@ -348,11 +373,19 @@ def check_chains(report, design, chains_path, chain_count, spare_flops=None):
         unplaced = sorted(spare_flops - scan_flops)
         report.result("spare flops placed", not unplaced,
                       f"{len(spare_flops)} spare flops in the map, {len(unplaced)} not placed as scan flops {unplaced[:5]}")
-        chained = sorted(spare_flops & set(listed))
+
+        # Hold the used spare flops to the chains like any register
+        unused = spare_flops - (used or set())
+        if used is not None:
+            taken = sorted(spare_flops & used)
+            off = [flop for flop in taken if flop not in listed]
+            report.result("used spare flops on the chains", not off,
+                          f"{len(off)} of {len(taken)} used spare flops off the chains {off[:5]}")
+        chained = sorted(unused & set(listed))
         report.result("spare flops off the chains", not chained,
-                      f"{len(chained)} of {len(spare_flops)} spare flops in chains {chained[:5]}")
-        scan_flops -= spare_flops
-        spares = f" outside the {len(spare_flops)} spare flops of the map"
+                      f"{len(chained)} of {len(unused)} {'unused ' if used is not None else ''}spare flops in chains {chained[:5]}")
+        scan_flops -= unused
+        spares = f" outside the {len(unused)} {'unused ' if used is not None else ''}spare flops of the map"
     report.result("chain coverage", len(listed) == len(set(listed)) and set(listed) == scan_flops,
                   f"{len(listed)} flops in chains, {len(scan_flops)} scan flops placed{spares}")
 
@@ -365,11 +398,14 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--spare-map", help="spare map, whose flops stay off the chains")
+    parser.add_argument("--used-spares", help="used spares, whose flops belong on the chains")
     arguments = parser.parse_args()
 
     report = Report()
     inputs = [arguments.settings, arguments.floorplan_def, arguments.placed_def, arguments.chains] + arguments.lef
-    for path in inputs + ([arguments.spare_map] if arguments.spare_map else []):
+    if arguments.used_spares and not arguments.spare_map:
+        parser.error("--used-spares needs --spare-map")
+    for path in inputs + [path for path in (arguments.spare_map, arguments.used_spares) if path]:
         if not Path(path).is_file():
             report.result("input", False, f"{path} is missing")
     if report.failures:
@@ -391,7 +427,13 @@ def main():
         spare_flops = read_spare_flops(report, arguments.spare_map)
         if spare_flops is None:
             spare_flops = set()
-    check_chains(report, placed, arguments.chains, int(settings.get("scan_chain_count", ["8"])[0]), spare_flops)
+    used = None
+    if arguments.used_spares:
+        print(f"check_floorplan: reading {arguments.used_spares}", flush=True)
+        used = read_used_spares(report, arguments.used_spares)
+        if used is None:
+            used = set()
+    check_chains(report, placed, arguments.chains, int(settings.get("scan_chain_count", ["8"])[0]), spare_flops, used)
 
     print(f"check_floorplan: {'FAILED, ' + str(report.failures) + ' checks' if report.failures else 'passed'}")
     return 1 if report.failures else 0

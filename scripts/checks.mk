@@ -5,7 +5,9 @@ ROUTED_DEF ?= $(CHECKS_LAYOUT_DIR)/6_final.def
 ROUTED_SPEF ?= $(CHECKS_LAYOUT_DIR)/6_final.spef
 UTILIZATION_DEF ?= $(ROUTED_DEF)
 CLOCK_CHECK_SPARES ?=
-CLOCK_CHECK = python3 scripts/clock_check.py --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) $(if $(CLOCK_CHECK_SPARES),--spare-map $(CLOCK_CHECK_SPARES))
+CLOCK_CHECK_USED ?=
+CLOCK_CHECK = python3 scripts/clock_check.py --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) $(if $(CLOCK_CHECK_SPARES),--spare-map $(CLOCK_CHECK_SPARES)) \
+	$(if $(CLOCK_CHECK_USED),--used-spares $(CLOCK_CHECK_USED))
 
 .PHONY: clock-check clock-check-fail utilization utilization-fail
 

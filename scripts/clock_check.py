@@ -120,6 +120,22 @@ def read_spare_flops(path):
     return flops
 
 
+def read_used_spares(path):
+    """Return the spares that a used list names, by instance name."""
+    if not path.is_file():
+        fail(f"no used spare list {path}")
+    lines = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    if not lines or lines[0].split(",") != ["cluster", "instance", "master", "kind", "function"]:
+        fail(f"{path}: no header line cluster,instance,master,kind,function")
+    used = set()
+    for line in lines[1:]:
+        fields = line.split(",")
+        if len(fields) != 5:
+            fail(f"{path}: line not understood: {line}")
+        used.add(fields[1].replace("\\", ""))
+    return used
+
+
 def judge(data, limits, label):
     """Print the figures of one mode and corner and return the list of failures."""
     failures = []
@@ -163,7 +179,7 @@ def judge(data, limits, label):
     for clock, pins in sorted(data["macros"].items()):
         for pin, value in sorted(pins.items()):
             print(f"  {clock:8s} macro {pin} {value:7.1f} ps")
-    # a clock pin tied low passes only on a flop of the spare map
+    # a clock pin tied low passes only on an unused flop of the spare map
     tied_spares = []
     for pin, drivers in data["unclocked"]:
         instance = pin.rsplit("/", 1)[0].replace("\\", "")
@@ -172,7 +188,7 @@ def judge(data, limits, label):
         else:
             failed(f"register clock pin {pin} has no clock (driven by {','.join(drivers)})")
     if tied_spares:
-        print(f"  {len(tied_spares)} spare flops of the map with their clock pin tied low")
+        print(f"  {len(tied_spares)} unused spare flops of the map with their clock pin tied low")
 
     # registers on port paths against their clock's mean
     offsets = []
@@ -237,13 +253,22 @@ def main():
     parser.add_argument("--slew", type=float, help="clock slew limit in ps, tighter than the constraints'")
     parser.add_argument("--spare-map", type=Path,
                         help="spare map (CSV); its flops may have their clock pin tied low")
+    parser.add_argument("--used-spares", type=Path,
+                        help="used spares (CSV); a flop of the list is held to its clock like any register")
     parser.add_argument("--report", action="append", default=[],
                         help="MODE_CORNER=FILE: judge a clock report already written, without a session")
     parser.add_argument("--free-port", action="append", default=None,
                         help="port whose case analysis is taken off (default scan_en)")
     args = parser.parse_args()
+    if args.used_spares and not args.spare_map:
+        fail("--used-spares needs --spare-map")
+    spare_flops = read_spare_flops(args.spare_map)
+    if args.used_spares:
+        used = spare_flops & read_used_spares(args.used_spares)
+        spare_flops -= used
+        print(f"clock_check: {len(used)} of them used in {args.used_spares.name}, {len(spare_flops)} may have a tied clock")
     limits = {"insertion": dict(INSERTION_LIMITS_PS), "skew": args.skew,
-              "port_offset": args.port_offset, "slew": args.slew, "spare_flops": read_spare_flops(args.spare_map)}
+              "port_offset": args.port_offset, "slew": args.slew, "spare_flops": spare_flops}
     for text in args.insertion:
         clock, value = name_value(text, "--insertion")
         limits["insertion"][clock] = float(value)

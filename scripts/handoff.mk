@@ -16,7 +16,8 @@ handoff-check:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@status=0; \
 	echo "handoff-check: timing of the hand-off folder against $(HANDOFF_SIGNOFF_REPORT)"; \
-	$(HANDOFF_CHECK) timing --report $(HANDOFF_SIGNOFF_REPORT) $(if $(HANDOFF_SPARE_MAP),--spare-map $(HANDOFF_SPARE_MAP)) || status=1; \
+	$(HANDOFF_CHECK) timing --report $(HANDOFF_SIGNOFF_REPORT) $(if $(HANDOFF_SPARE_MAP),--spare-map $(HANDOFF_SPARE_MAP)) \
+		$(if $(HANDOFF_USED_SPARES),--used-spares $(HANDOFF_USED_SPARES)) || status=1; \
 	echo "handoff-check: block LEF"; \
 	$(HANDOFF_CHECK) lef || status=1; \
 	echo "handoff-check: Liberty views"; \

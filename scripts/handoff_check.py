@@ -170,9 +170,31 @@ def read_spare_flops(path):
     return flops
 
 
+def read_used_spares(path):
+    """Return the spares that a used list names, by instance name."""
+    if not path.is_file():
+        raise Failure(f"no used spare list {path}")
+    rows = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    if not rows or rows[0].split(",") != ["cluster", "instance", "master", "kind", "function"]:
+        raise Failure(f"{path}: no header line cluster,instance,master,kind,function")
+    used = set()
+    for row in rows[1:]:
+        fields = row.split(",")
+        if len(fields) != 5:
+            raise Failure(f"{path}: line not understood: {row}")
+        used.add(fields[1].replace("\\", ""))
+    return used
+
+
 def check_timing(args):
     layout_def = routed_def(args.layout)
     spare_flops = read_spare_flops(args.spare_map)
+    if args.used_spares:
+        if args.spare_map is None:
+            raise Failure("--used-spares needs --spare-map")
+        used = spare_flops & read_used_spares(args.used_spares)
+        spare_flops -= used
+        say(f"handoff-timing: {len(used)} of them used in {args.used_spares.name}, {len(spare_flops)} may have a tied clock")
     wanted = signoff_figures(args.report, layout_def)
     netlist = handoff_file(args.handoff, f"{TOP}.v", layout_def)
     failures = 0
@@ -219,7 +241,7 @@ def check_timing(args):
             unclocked = int(found.get("registers_without_rising_clock", -1))
             closed = int(found.get("closed_gates", -1))
 
-            # a register clock pin tied low passes only on a flop of the spare map
+            # a register clock pin tied low passes only on an unused flop of the spare map
             tied_spares = 0
             for line in lines:
                 if line.startswith("UNCLOCKED "):
@@ -228,7 +250,7 @@ def check_timing(args):
                     if instance in spare_flops and words[2:] and words[2].startswith("TIELO") and "," not in words[2]:
                         tied_spares += 1
             if tied_spares:
-                say(f"handoff-timing: {label}: {tied_spares} spare flops of the map have their clock pin tied low")
+                say(f"handoff-timing: {label}: {tied_spares} unused spare flops of the map have their clock pin tied low")
                 unclocked -= tied_spares
             blocked = unclocked > 0 and closed > 0
             if unclocked < 0 or closed < 0:
@@ -666,6 +688,7 @@ def main():
     timing.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     timing.add_argument("--extra-sdc", type=Path, help="constraints read after the hand-off SDC")
     timing.add_argument("--spare-map", type=Path, help="spare map, whose flops may have their clock pin tied low")
+    timing.add_argument("--used-spares", type=Path, help="used spares, whose flops are held to their clock")
     lef = commands.add_parser("lef", help="read the block LEF back")
     lef.add_argument("--lef", type=Path, help="a LEF other than the hand-off one")
     lef.add_argument("--pin-order", type=Path, help="the pin order file, by default the layout's")

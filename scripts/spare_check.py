@@ -10,6 +10,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 MAP_HEADER = ["cluster", "instance", "master", "kind", "vt", "x_um", "y_um", "tie_net"]
+USED_HEADER = ["cluster", "instance", "master", "kind", "function"]
 DONT_USE = ["*xp*", "*x1p*"]
 VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 REVISION_KINDS = ("revision_gate", "revision_inverter", "revision_decode", "revision_tie")
@@ -57,27 +58,31 @@ def listing(items, count=SHOWN):
 
 # Settings
 
-def read_settings(path):
-    text = "\n".join(line for line in Path(path).read_text().splitlines() if not line.lstrip().startswith("#"))
+def read_settings(paths):
+    """Read the settings files in order, a later file overriding a variable of an earlier one."""
     values = {}
-    for match in re.finditer(r"^\s*set\s+(\w+)\s+(?:\{([^{}]*)\}|(\S+))", text, re.MULTILINE):
-        values[match.group(1)] = (match.group(2) if match.group(2) is not None else match.group(3)).split()
+    origin = {}
+    for path in paths:
+        text = "\n".join(line for line in Path(path).read_text().splitlines() if not line.lstrip().startswith("#"))
+        for match in re.finditer(r"^\s*set\s+(\w+)\s+(?:\{([^{}]*)\}|(\S+))", text, re.MULTILINE):
+            values[match.group(1)] = (match.group(2) if match.group(2) is not None else match.group(3)).split()
+            origin[match.group(1)] = path
 
     def single(name, convert):
         if name not in values or len(values[name]) != 1:
-            raise Unreadable(f"{path}: no single value for {name}")
+            raise Unreadable(f"{origin.get(name, ' '.join(paths))}: no single value for {name}")
         try:
             return convert(values[name][0])
         except ValueError:
-            raise Unreadable(f"{path}: {name} {values[name][0]} unreadable")
+            raise Unreadable(f"{origin[name]}: {name} {values[name][0]} unreadable")
 
     mix_words = values.get("spare_mix", [])
     if not mix_words or len(mix_words) % 2:
-        raise Unreadable(f"{path}: spare_mix is missing or not a list of master and count")
+        raise Unreadable(f"{origin.get('spare_mix', ' '.join(paths))}: spare_mix is missing or not a list of master and count")
     try:
         mix = {master: int(count) for master, count in zip(mix_words[::2], mix_words[1::2])}
     except ValueError:
-        raise Unreadable(f"{path}: a count of spare_mix is not a number")
+        raise Unreadable(f"{origin['spare_mix']}: a count of spare_mix is not a number")
     return {
         "mix": mix,
         "reach": single("spare_reach", float),
@@ -88,6 +93,7 @@ def read_settings(path):
         "inverter_master": single("revision_inverter_master", str),
         "tie_low": single("revision_tie_low", str),
         "tie_high": single("revision_tie_high", str),
+        "revision_from": origin.get("revision_value"),
     }
 
 
@@ -274,6 +280,30 @@ def read_chains(path):
     return chains
 
 
+def read_used(path):
+    rows = {}
+    header = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split(",")]
+        if header is None:
+            if fields != USED_HEADER:
+                raise Unreadable(f"{path}:{number}: header is not {','.join(USED_HEADER)}")
+            header = fields
+            continue
+        if len(fields) != len(USED_HEADER):
+            raise Unreadable(f"{path}:{number}: {len(fields)} fields, {len(USED_HEADER)} expected")
+        row = dict(zip(USED_HEADER, fields))
+        row["instance"] = unescape(row["instance"])
+        if row["instance"] in rows:
+            raise Unreadable(f"{path}:{number}: {row['instance']} listed twice")
+        rows[row["instance"]] = row
+    if header is None:
+        raise Unreadable(f"{path} has no header line")
+    return rows
+
+
 # Layout view shared by the checks
 
 class Layout:
@@ -453,16 +483,18 @@ def tie_nets(layout, clusters):
     return found
 
 
-def check_ties(report, layout, settings, clusters):
+def check_ties(report, layout, settings, clusters, used):
     print("spare_check: ties", flush=True)
     ties = tie_nets(layout, clusters)
     cluster_of = {name: row["cluster"] for name, row in layout.cells.items()}
+    spare = "spare" if used is None else "unused spare"
+    used = used or set()
 
     untied = []
     total = 0
     for cluster, names in sorted(clusters.items()):
         for name in names:
-            if layout.cells[name]["kind"] == "tie":
+            if layout.cells[name]["kind"] == "tie" or name in used:
                 continue
             for pin in layout.pins(name, "INPUT"):
                 total += 1
@@ -476,21 +508,21 @@ def check_ties(report, layout, settings, clusters):
                 elif layout.drivers(net) != [ties[net]]:
                     untied.append(f"{name}/{pin} on {net} with {len(layout.drivers(net))} drivers")
     report.result("spare inputs tied", total > 0 and not untied,
-                  f"{total - len(untied)} of {total} spare inputs on a TIELO net of their own cluster "
+                  f"{total - len(untied)} of {total} {spare} inputs on a TIELO net of their own cluster "
                   f"{listing(untied) if untied else ''}".rstrip())
 
     driven = []
     outputs = 0
     for names in clusters.values():
         for name in names:
-            if layout.cells[name]["kind"] == "tie":
+            if layout.cells[name]["kind"] == "tie" or name in used:
                 continue
             for pin in layout.pins(name, "OUTPUT"):
                 outputs += 1
                 if not layout.is_open(name, pin):
                     driven.append(f"{name}/{pin} on {layout.pin_net.get((name, pin))}")
     report.result("spare outputs open", outputs > 0 and not driven,
-                  f"{outputs - len(driven)} of {outputs} spare outputs unconnected {listing(driven) if driven else ''}".rstrip())
+                  f"{outputs - len(driven)} of {outputs} {spare} outputs unconnected {listing(driven) if driven else ''}".rstrip())
 
     outside = []
     largest = 0
@@ -507,14 +539,22 @@ def check_ties(report, layout, settings, clusters):
                   f"{len(ties)} tie nets, {len(outside)} loads outside their cluster {listing(outside) if outside else ''}".rstrip())
     report.result("tie fanout", bool(ties) and not crowded,
                   f"at most {largest} inputs on a tie, {settings['inputs_per_tie']} allowed {listing(crowded) if crowded else ''}".rstrip())
+    idle = sorted(name for names in clusters.values() for name in names
+                  if layout.cells[name]["kind"] == "tie" and all(layout.is_open(name, pin) for pin in layout.pins(name, "OUTPUT")))
+    progress(f"{len(idle)} tie cells drive no load {listing(idle, 10) if idle else ''}".rstrip())
 
     # Compare the map's tie nets
+    # A used spare names the tie net still on one of its inputs, or "-" where none is.
     wrong = []
     for name, row in layout.cells.items():
         kind = row["kind"]
         if row["cluster"] != "revision" and kind != "tie":
             nets = {layout.pin_net.get((name, pin)) for pin in layout.pins(name, "INPUT")}
-            if row["tie_net"] not in nets:
+            if name in used:
+                tied = nets & set(ties)
+                if row["tie_net"] not in (tied or {"-"}):
+                    wrong.append(f"{name} {row['tie_net']} for {' or '.join(sorted(tied)) or '-'}")
+            elif row["tie_net"] not in nets:
                 wrong.append(f"{name} {row['tie_net']}")
         elif kind in ("tie", "revision_tie"):
             outputs = layout.pins(name, "OUTPUT")
@@ -529,13 +569,16 @@ def check_ties(report, layout, settings, clusters):
 
 # Scan chains and clock tree
 
-def check_chains(report, layout, chains, clusters, ties):
+def check_chains(report, layout, chains, clusters, ties, used):
     print("spare_check: scan chains", flush=True)
-    flops = sorted(name for names in clusters.values() for name in names if is_flop(layout.cells[name]["master"]))
+    spare = "spare flops" if used is None else "unused spare flops"
+    used = used or set()
+    flops = sorted(name for names in clusters.values() for name in names
+                   if is_flop(layout.cells[name]["master"]) and name not in used)
     listed = {flop for members in chains.values() for flop in members}
     chained = [flop for flop in flops if flop in listed]
     report.result("spare flops off the chains", bool(flops) and not chained,
-                  f"{len(chained)} of {len(flops)} spare flops among the {len(listed)} flops of {len(chains)} chains "
+                  f"{len(chained)} of {len(flops)} {spare} among the {len(listed)} flops of {len(chains)} chains "
                   f"{listing(chained) if chained else ''}".rstrip())
     wrong = []
     for flop in flops:
@@ -545,6 +588,104 @@ def check_chains(report, layout, chains, clusters, ties):
                 wrong.append(f"{flop}/{pin} on {net or 'nothing'}")
     report.result("spare flop clock and scan", bool(flops) and not wrong,
                   f"{3 * len(flops) - len(wrong)} of {3 * len(flops)} CLK, SE and SI pins on tie nets "
+                  f"{listing(wrong) if wrong else ''}".rstrip())
+
+
+# Spares that the used list names
+
+def shows_use(layout, name, ties):
+    """A spare is in use once an output is connected or an input is off the tie nets."""
+    if any(not layout.is_open(name, pin) for pin in layout.pins(name, "OUTPUT")):
+        return True
+    return any(layout.pin_net.get((name, pin)) not in ties for pin in layout.pins(name, "INPUT"))
+
+
+def check_used(report, layout, chains, clusters, ties, used):
+    print("spare_check: used spares", flush=True)
+    cluster_of = {name: row["cluster"] for name, row in layout.cells.items()}
+    wrong = {}
+    for name, row in sorted(used.items()):
+        mapped = layout.cells.get(name)
+        if mapped is None:
+            wrong[name] = f"{name} not in the map"
+        elif mapped["cluster"] == "revision" or mapped["kind"] == "tie":
+            wrong[name] = f"{name} is a {mapped['kind']} cell"
+        elif any(row[field] != mapped[field] for field in ("cluster", "master", "kind")):
+            wrong[name] = f"{name} {row['cluster']} {row['master']} for {mapped['cluster']} {mapped['master']}"
+    report.result("used list", not wrong,
+                  f"{len(used) - len(wrong)} of {len(used)} used spares in the map with their cluster, master and kind "
+                  f"{listing(wrong.values()) if wrong else ''}".rstrip())
+    names = sorted(name for name in used if name not in wrong)
+
+    # Compare the list with the layout
+    spares = [name for names in clusters.values() for name in names if layout.cells[name]["kind"] != "tie"]
+    shown = {name for name in spares if shows_use(layout, name, ties)}
+    unlisted = sorted(shown - set(used))
+    report.result("used spares listed", not unlisted,
+                  f"{len(unlisted)} of the {len(shown)} spares in use in the layout missing from the used list "
+                  f"{listing(unlisted) if unlisted else ''}".rstrip())
+    idle = [name for name in names if name not in shown]
+    report.result("listed spares in use", not idle,
+                  f"{len(names) - len(idle)} of {len(names)} listed spares in use in the layout "
+                  f"{listing(idle) if idle else ''}".rstrip())
+    names = [name for name in names if name in shown]
+
+    # Check the inputs and outputs of the used spares
+    wrong = []
+    total = 0
+    for name in names:
+        for pin in layout.pins(name, "INPUT"):
+            total += 1
+            net = layout.pin_net.get((name, pin))
+            drivers = layout.drivers(net) if net is not None else []
+            if net is None:
+                wrong.append(f"{name}/{pin} open")
+            elif net in ties:
+                if cluster_of[ties[net][0]] != cluster_of[name]:
+                    wrong.append(f"{name}/{pin} tied in {cluster_of[ties[net][0]]}")
+                elif drivers != [ties[net]]:
+                    wrong.append(f"{name}/{pin} on {net} with {len(drivers)} drivers")
+            elif len(drivers) != 1:
+                wrong.append(f"{name}/{pin} on {net} with {len(drivers)} drivers")
+            elif drivers[0][0] != "PIN" and layout.components[drivers[0][0]][0].startswith("TIE"):
+                wrong.append(f"{name}/{pin} on {net} from {drivers[0][0]}")
+    report.result("used spare inputs", not wrong,
+                  f"{total - len(wrong)} of {total} inputs of used spares on a signal net or a TIELO net of their own "
+                  f"cluster {listing(wrong) if wrong else ''}".rstrip())
+    wrong = []
+    total = 0
+    for name in names:
+        for pin in layout.pins(name, "OUTPUT"):
+            total += 1
+            net = layout.pin_net.get((name, pin))
+            if net is None or layout.is_open(name, pin):
+                wrong.append(f"{name}/{pin} {'on ' + net + ' with no load' if net else 'open'}")
+            elif layout.drivers(net) != [(name, pin)]:
+                wrong.append(f"{name}/{pin} on {net} with {len(layout.drivers(net))} drivers")
+    report.result("used spare outputs", not wrong,
+                  f"{total - len(wrong)} of {total} outputs of used spares drive a net with a load "
+                  f"{listing(wrong) if wrong else ''}".rstrip())
+
+    # Check the chains and clocks of the used flops
+    flops = [name for name in names if is_flop(layout.cells[name]["master"])]
+    places = Counter(flop for members in chains.values() for flop in members)
+    wrong = [f"{flop} on {places[flop]} chains" for flop in flops if places[flop] != 1]
+    report.result("used flops on the chains", not wrong,
+                  f"{len(flops) - len(wrong)} of {len(flops)} used spare flops on one chain of the list "
+                  f"{listing(wrong) if wrong else ''}".rstrip())
+    wrong = []
+    for flop in flops:
+        net = layout.pin_net.get((flop, "CLK"))
+        drivers = layout.drivers(net) if net is not None else []
+        if net is None:
+            wrong.append(f"{flop}/CLK open")
+        elif net in ties or any(instance != "PIN" and layout.components[instance][0].startswith("TIE")
+                                for instance, _ in drivers):
+            wrong.append(f"{flop}/CLK tied on {net}")
+        elif len(drivers) != 1:
+            wrong.append(f"{flop}/CLK on {net} with {len(drivers)} drivers")
+    report.result("used flop clocks", not wrong,
+                  f"{len(flops) - len(wrong)} of {len(flops)} used spare flops with a driven clock pin "
                   f"{listing(wrong) if wrong else ''}".rstrip())
 
 
@@ -587,6 +728,49 @@ def check_reach(report, layout, settings, clusters):
     report.result("reach", not beyond,
                   f"worst register {worst[1]} is {worst[0]:.2f} um from cluster {worst[2]}, reach {reach:g} um, "
                   f"{len(registers)} registers, {len(beyond)} beyond {listing(beyond, 10) if beyond else ''}".rstrip())
+
+
+def report_reach(layout, settings, clusters, used, path):
+    """Report, kind by kind, how far each register is from the nearest unused spare."""
+    print("spare_check: reach of the unused spares", flush=True)
+    reach = settings["reach"]
+    left = defaultdict(list)
+    for names in clusters.values():
+        for name in names:
+            if name not in used:
+                left[layout.cells[name]["master"]].append((name, layout.centre(name)))
+    registers = sorted(name for name, (master, location) in layout.components.items()
+                       if location is not None and is_flop(master) and (name not in layout.cells or name in used))
+    centres = {name: layout.centre(name) for name in registers}
+    progress(f"{len(registers)} registers, the used spare flops among them")
+
+    lines = []
+    for master in settings["mix"]:
+        kind = base_name(master)
+        spares = left.get(master, [])
+        if not spares:
+            progress(f"reach {kind}: no unused spare left, {len(registers)} registers beyond {reach:g} um")
+            lines += [f"{kind} {name} - -" for name in registers]
+            continue
+        found = []
+        for name in registers:
+            x, y = centres[name]
+            distance, nearest = min((abs(x - px) + abs(y - py), spare) for spare, (px, py) in spares)
+            found.append((distance, name, nearest))
+        found.sort(key=lambda item: (-item[0], item[1]))
+        beyond = [item for item in found if item[0] > reach]
+        worst = found[0]
+        progress(f"reach {kind}: {len(spares)} unused, worst register {worst[1]} is {worst[0]:.2f} um from "
+                 f"{worst[2]}, {len(beyond)} registers beyond {reach:g} um")
+        lines += [f"{kind} {name} {distance:.2f} {nearest}" for distance, name, nearest in beyond]
+
+    # Write every register beyond the reach
+    if path is not None:
+        Path(path).parent.mkdir(parents=True, exist_ok=True)
+        Path(path).write_text(
+            f"# Registers beyond the spare reach of {reach:g} um, by kind of unused spare\n"
+            f"# kind register distance_um nearest_unused_spare\n" + "".join(line + "\n" for line in lines))
+        progress(f"{len(lines)} registers and kinds beyond the reach listed in {path}")
 
 
 # Revision bits
@@ -654,12 +838,18 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--map", required=True, help="spare map (CSV)")
     parser.add_argument("--chains", required=True, help="scan chain list")
-    parser.add_argument("--settings", required=True, help="spare settings (Tcl)")
+    parser.add_argument("--settings", action="append", required=True,
+                        help="spare settings (Tcl); a later file overrides the variables of an earlier one")
+    parser.add_argument("--used", help="used spares (CSV) of a metal-only change")
+    parser.add_argument("--reach-report", help="file for the registers beyond the reach of an unused spare, by kind")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs")
     arguments = parser.parse_args()
+    if arguments.reach_report and not arguments.used:
+        parser.error("--reach-report needs --used")
 
     report = Report()
-    for path in [arguments.def_file, arguments.map, arguments.chains, arguments.settings] + arguments.lef:
+    inputs = [arguments.def_file, arguments.map, arguments.chains] + arguments.settings + arguments.lef
+    for path in inputs + ([arguments.used] if arguments.used else []):
         if not Path(path).is_file():
             report.result("input", False, f"{path} is missing")
     if report.failures:
@@ -668,6 +858,7 @@ def main():
     # Read the inputs
     try:
         settings = read_settings(arguments.settings)
+        progress(f"revision 0x{settings['revision_value']:02X} planned in {settings['revision_from']}")
         sizes, directions = read_lefs(arguments.lef)
         progress(f"{len(sizes)} cell sizes from {len(arguments.lef)} LEF files")
         progress(f"reading {arguments.def_file}")
@@ -676,6 +867,10 @@ def main():
         cells = read_map(arguments.map)
         chains = read_chains(arguments.chains)
         progress(f"{len(cells)} map cells, {len(chains)} scan chains")
+        used = None
+        if arguments.used:
+            used = read_used(arguments.used)
+            progress(f"{len(used)} used spares in {arguments.used}")
     except (Unreadable, OSError, UnicodeDecodeError) as error:
         report.result("read", False, str(error))
         return 1
@@ -693,9 +888,16 @@ def main():
             report.result("map", False, "map cells are missing from the DEF, the other checks cannot run")
             return 1
         check_masters(report, layout, settings, clusters)
-        ties = check_ties(report, layout, settings, clusters)
-        check_chains(report, layout, chains, clusters, ties)
-        check_reach(report, layout, settings, clusters)
+        used_names = None if used is None else set(used)
+        ties = check_ties(report, layout, settings, clusters, used_names)
+        check_chains(report, layout, chains, clusters, ties, used_names)
+
+        # Report the reach that a metal-only change leaves, without holding it to the bar
+        if used is None:
+            check_reach(report, layout, settings, clusters)
+        else:
+            check_used(report, layout, chains, clusters, ties, used)
+            report_reach(layout, settings, clusters, used_names, arguments.reach_report)
         check_revision(report, layout, settings)
     except Unreadable as error:
         report.result("read", False, str(error))
