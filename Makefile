@@ -102,6 +102,11 @@ include scripts/eco1_checks.mk
 # Release 1.2: spare cells on the ECO 1 layout
 include tools/spares.mk
 include scripts/spares_checks.mk
+include scripts/eco2_checks.mk
+
+# ECO 2 (release 1.3): the count-ready flag, in metal on the release 1.2 layout
+include eco/eco2/eco2.mk
+include tools/eco2.mk
 
 # Continuous integration: the bench, coverage and mutants, the flow through placement, equivalence
 # of the placed netlist, the early sign-off of the placed layout and the own checks
@@ -113,17 +118,20 @@ SIGNOFF_CONFIG := signoff/cottbus_dpr.toml
 
 ECO1_SIGNOFF_CONFIG := signoff/cottbus_dpr_eco1.toml
 SPARES_SIGNOFF_CONFIG := signoff/cottbus_dpr_spares.toml
+ECO2_SIGNOFF_CONFIG := signoff/cottbus_dpr_eco2.toml
 
-ci: model-test bench-signoff bench-signoff-eco1 lock-spares store-check-fault vt-check-bad clock-wires-bad \
-	spare-check-bad clock-check-spares-bad layout check-floorplan-bad check-floorplan-outline-bad check-floorplan-spares-bad \
+ci: model-test bench-signoff bench-signoff-eco1 lock-spares bench-signoff-eco2 store-check-fault vt-check-bad clock-wires-bad \
+	spare-check-bad clock-check-spares-bad spare-check-used-bad clock-check-used-bad \
+	layout check-floorplan-bad check-floorplan-outline-bad check-floorplan-spares-bad check-floorplan-used-bad \
 	early-signoff
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) vt-check VT_NETLIST=$(PLACED_DEF)
 	@echo "ci: every check passed"
 
-model-test: eco1-src
+model-test: eco1-src eco2-src
 	python3 -m unittest model/test_model.py
 	cd $(ECO1_SRC) && python3 -m unittest model/test_model.py
+	cd $(ECO2_SRC) && python3 -m unittest model/test_model.py
 
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -138,20 +146,25 @@ bench-signoff-eco1: eco1-src
 lock-spares: eco1-src
 	signoff run $(SPARES_SIGNOFF_CONFIG) --only lock,design --out build/signoff/ci_lock_spares
 
+# ECO 2's patched bench, coverage and mutants, with its lock and design description
+bench-signoff-eco2: eco2-src
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco2
+
 early-signoff: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early
 
 # Sign-off: every level from a clean checkout to GDS, the sign-off command, and the
 # project's own checks of what the command does not measure, for release 1.0, for
-# ECO 1 on its routed database (release 1.1) and for the spare cells on that (release
-# 1.2). Routing adds buffers, so
+# ECO 1 on its routed database (release 1.1), for the spare cells on that (release
+# 1.2) and for ECO 2 in metal on the spare layout (release 1.3). Routing adds buffers, so
 # the final utilization is held only loosely here; the starting 54% is held by the
 # floorplan check.
 UTILIZATION_MAX ?= 60
 
 .PHONY: signoff own-checks
 
-signoff: synth routed check-floorplan own-checks eco1 own-checks-eco1 handoff-eco1 spares own-checks-spares handoff-spares
+signoff: synth routed check-floorplan own-checks eco1 own-checks-eco1 handoff-eco1 spares own-checks-spares handoff-spares \
+	eco2 own-checks-eco2 handoff-eco2
 	signoff run $(SIGNOFF_CONFIG) -j 8
 	$(MAKE) handoff-check
 	$(MAKE) handoff-check-bad
@@ -163,6 +176,12 @@ signoff: synth routed check-floorplan own-checks eco1 own-checks-eco1 handoff-ec
 	$(MAKE) handoff-check-spares
 	$(MAKE) handoff-check-spares-bad
 	$(MAKE) worst-paths-spares
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j 8
+	$(MAKE) handoff-check-eco2
+	$(MAKE) handoff-check-eco2-bad
+	$(MAKE) spare-check-eco2-bad
+	$(MAKE) check-floorplan-eco2-bad
+	$(MAKE) worst-paths-eco2
 
 own-checks: routed
 	$(MAKE) vt-check VT_NETLIST=build/layout/final.def
