@@ -306,3 +306,116 @@ release 1.2.
      - The tie count is a stated choice (8 inputs a tie); the four-state check is
        release 1.1's RTL run.
      - Plan (Spare cells, Ties and names)
+
+Release 1.3
+-----------
+
+The plan of ECO 2 (the count-ready flag, made in metal from release 1.2's spares) was
+reviewed against the release 1.2 project (Interface, Plan sections on ECO 1 and spare
+cells, Integration notes, the register port RTL, ECO 1's RTL patch, the spare stage and
+settings, the run records of ECO 1 and the spares, the spare configuration, and the
+spare, clock and floorplan checks) before the change was made. Each finding below names
+the test or run that covers it. The figures come from the ECO stage's log and the
+sign-off of ``signoff/cottbus_dpr_eco2.toml`` in the clean-checkout ``make signoff``
+named in the release note of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The spare check takes the planned revision value from release 1.2's settings
+       (0x02), so on the ECO layout it reports that ``ID[7:0]`` reads 0x03 against
+       0x02, and the map rows of both bit-0 tie cells no longer match the layout.
+     - serious
+     - The planned value is per layout: the spare check reads release 1.2's settings,
+       then ``flow/eco2_settings.tcl`` (0x03) for the ECO layout. The stage writes
+       every map row whose connections changed from the layout.
+     - Spare check on both layouts (``make own-checks-spares``, ``make
+       own-checks-eco2``); ``make spare-check-eco2-bad`` (the ECO layout against 0x02
+       fails) and ``make spare-check-used-bad`` (an ECO-like case against 0x02 fails;
+       in CI)
+   * - C2
+     - The frozen check counts a cell only while a signal pin is connected, so moving
+       bit 0 gives ``revision_tiehi0`` its first load and takes the last from
+       ``revision_tielo0``, and goals of 0 cells added and removed fail. A cluster tie
+       whose gates are all used does the same.
+     - serious
+     - Goals hold cells moved and resized at 0 and cells added and removed at the
+       frozen figures (1 and 1), reconciled with the stage's list of tie cells whose
+       load appeared or went. The stage's choice of gates costs a choice that empties
+       a cluster tie, and no cluster tie was emptied. ``base_layers`` passes with no
+       ``except`` of its own.
+     - Sign-off ``frozen`` and ``goals``; the run record's reconciliation
+   * - C3
+     - Chains 0 and 1 hold 936 flops, so joining one gives 937 and breaks the balance;
+       joining a 935-flop chain makes it 936 and true, so release 1.2's chain list
+       fails coverage and scan shift, and the hand-off's chain table is wrong.
+     - serious
+     - Only chains that hold the fewest flops are eligible (chain 7 was joined, 936,
+       true); the stage writes the chain list from the layout; the Plan's scan table
+       and the Integration notes' chain table gain release 1.3.
+     - Scan shift of every chain and the floorplan check on the ECO layout (``make
+       own-checks-eco2``); ``make check-floorplan-eco2-bad`` (release 1.2's chain list
+       on the ECO layout fails) and ``make check-floorplan-used-bad`` (in CI)
+   * - C4
+     - A new sink delays every register of its ``clk`` leaf; ECO 1's new sinks broke
+       hold on the stream control's port paths, and a path near the register port has
+       7.5 ps at FF. Repair allowed only on new nets could leave a release path
+       failing.
+     - serious
+     - The stage times the eight nearest ungated leaves with the flop on each, on
+       estimated wires before the route, and takes the nearest whose endpoints keep
+       15 ps of FF hold in both modes (the nearest leaf, at 10.6 ps, was passed over).
+       Spare-buffer repair may act on a release path of that leaf.
+     - The stage's leaf table and its timing of each mode and corner before and after;
+       sign-off ``slack`` at FF
+   * - C5
+     - All four readers of the spare map need its eight columns, and the hand-off check
+       would still accept a tied clock on a used flop.
+     - minor
+     - The map keeps its columns; a separate list of used spares; the clock and
+       hand-off checks accept a tied clock only on an unused mapped flop.
+     - Hand-off check of release 1.3's views (``make handoff-check-eco2``); ``make
+       handoff-check-eco2-bad`` (release 1.2's views with a used flop named fail) and
+       ``make clock-check-used-bad`` (in CI)
+   * - C6
+     - A ``STATUS`` read executing at the first reset edge would load the flag into
+       ``axi_rdata[3]``: the reusable state decode has no reset term.
+     - minor
+     - The read-back term carries the reset, as the ``ID`` decode does.
+     - Bench run ``count_ready`` (reset in each cycle of a ``STATUS`` read, and read
+       data 0 during reset in every run); sign-off ``equiv``
+   * - C7
+     - Taking the single-copy kinds (NOR2, AOI21, OAI21) from adjacent clusters can
+       leave registers beyond 30 um of a kind, and the plan set no bar after use.
+     - minor
+     - The 30 um reach is release 1.2's bar. On the ECO layout the reach left is
+       reported kind by kind, and the registers beyond 30 um are listed.
+     - Spare check of the ECO layout (reach report); run record
+   * - C8
+     - ``SDFHx1`` has only ``QN``, and a flag stored inverted may not be matched by
+       equivalence.
+     - minor
+     - The flag is stored true. The equivalence check pairs registers by name, so the
+       RTL's register is listed under ``[[retimed]]`` (with the reason that the flop
+       keeps its spare name), and the check pairs it by function.
+     - Sign-off ``equiv`` (every register's next state proved) and ``rtl``
+   * - C9
+     - "Holds a count that no read of it has returned" is false after reset.
+     - minor
+     - The Interface says "a completed frame's count".
+     - Interface (Count ready); bench runs ``reset`` and ``count_ready`` (flag 0 after
+       reset)
+   * - C10
+     - The changed checks run on every layout in ``make signoff``, and could break
+       release 1.2's layout or its bad inputs.
+     - minor
+     - Each changed check keeps its release 1.2 command line and still passes release
+       1.2's layout and refuses its bad inputs.
+     - ``make signoff`` (own checks of all four layouts) and CI's bad-input runs
