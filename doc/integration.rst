@@ -4,16 +4,19 @@ Integration notes
 Cottbus-DPR is delivered as a hardened block with its layout, timing views,
 constraints and pin order. This document lists what the SoC around it must provide.
 
-Integrate release 1.2. It is release 1.1 with spare cells in the base layers and a
-version byte of ``ID`` that a metal-only change can set (Plan, Spare cells), placed on
-the routed layout of release 1.1. Its function, ports, pins, pin order, outline,
-macros, clocks, modes and scan chains are those of release 1.1, and ``ID`` still reads
-0x44505202. Release 1.1 is release 1.0 with ECO 1, which added the read-only register
-``DEFOCUS_COUNT`` at 0x06C and changed ``ID`` from 0x44505201 (Plan, ECO 1). The figures
-of this document are release 1.0's unless a release is named. ``make handoff-spares``
-writes the views of release 1.2 into ``build/spares/handoff/``, with the spare map;
-``make handoff-eco1`` and ``make handoff`` still write those of releases 1.1 and 1.0
-into ``build/eco1/handoff/`` and ``build/handoff/``.
+Integrate release 1.3. It is release 1.2 with ECO 2, which adds ``STATUS.COUNT_READY``
+and changes ``ID`` to 0x44505203 (Plan, ECO 2). ECO 2 was made in the metal and via
+layers alone, from release 1.2's spare cells and revision group, so its cells, their
+places, the fill, the ports, pins, pin order, outline, macros, clocks, modes and supply
+layers are release 1.2's. Release 1.2 is release 1.1 with spare cells in the base
+layers and a version byte of ``ID`` that a metal-only change can set (Plan, Spare
+cells). Release 1.1 is release 1.0 with ECO 1, which added the read-only register
+``DEFOCUS_COUNT`` at 0x06C and changed ``ID`` from 0x44505201 (Plan, ECO 1). The
+figures of this document are release 1.0's unless a release is named. ``make
+handoff-eco2`` writes the views of release 1.3 into ``build/eco2/handoff/``, with the
+spare map and the list of used spares; ``make handoff-spares``, ``make handoff-eco1``
+and ``make handoff`` still write those of releases 1.2, 1.1 and 1.0 into
+``build/spares/handoff/``, ``build/eco1/handoff/`` and ``build/handoff/``.
 
 Clocks
 ------
@@ -100,8 +103,15 @@ frame start takes it, and ``COMMIT_PENDING`` falls.
 
 Autofocus firmware reads ``DEFOCUS_COUNT`` once a frame, after the frame's
 ``pix_out_eof``; it keeps the count of the last completed frame until the next one
-completes, so any read in between returns it. Read ``ID`` to tell release 1.1
-(0x44505202) from release 1.0, which answers SLVERR at 0x06C.
+completes, so any read in between returns it. From release 1.3 on, poll
+``STATUS.COUNT_READY`` and read ``DEFOCUS_COUNT`` once it is 1. The read that returns
+the new count clears the flag, so the next 1 means a newer count, even one equal to
+the last. If the flag is already 1 when you read ``DEFOCUS_COUNT`` again, a frame
+completed after your previous read was accepted. The flag does not count frames: if
+two complete between your reads, the earlier count is lost, so read at least once a
+frame. Read ``ID`` to tell release 1.3 (0x44505203) from releases 1.1 and 1.2
+(0x44505202, ``STATUS`` bit 3 always 0) and from release 1.0 (0x44505201, SLVERR at
+0x06C).
 
 Scan
 ----
@@ -110,8 +120,11 @@ The block has 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted with
 ``scan_en`` high at up to 100 MHz. Every scan flop inverts, so a chain of odd length
 gives out its input inverted. The chain list of each release is written with its
 layout (``build/layout/scan_chains.txt``, ``build/eco1/layout/scan_chains.txt``,
-``build/spares/layout/scan_chains.txt``). Release 1.2 has release 1.1's chains; its
-spare flops are on no chain.
+``build/spares/layout/scan_chains.txt``, ``build/eco2/layout/scan_chains.txt``).
+Release 1.2 has release 1.1's chains, and its spare flops are on no chain. In release
+1.3 the count-ready flag, the spare flop ``spare_c04_sdfhx1_1``, sits in chain 7 between
+``u_eco1_defocus.defocus_count[1]`` and ``u_stream.blend[2]``, so chain 7 holds 936
+flops and no longer inverts.
 
 .. list-table::
    :header-rows: 1
@@ -119,15 +132,23 @@ spare flops are on no chain.
    * - Chains
      - Release 1.0
      - Releases 1.1 and 1.2
+     - Release 1.3
    * - 0, 1
      - 930 flops, true
+     - 936 flops, true
      - 936 flops, true
    * - 2, 3
      - 930 flops, true
      - 935 flops, inverted
-   * - 4 to 7
+     - 935 flops, inverted
+   * - 4 to 6
      - 929 flops, inverted
      - 935 flops, inverted
+     - 935 flops, inverted
+   * - 7
+     - 929 flops, inverted
+     - 935 flops, inverted
+     - 936 flops, true
 
 Pins
 ----
@@ -320,14 +341,27 @@ has a ``TIELOx1`` and a ``TIEHIx1`` (``revision_tielo<b>``, ``revision_tiehi<b>`
 its gate ``revision_gate<b>`` (``AO22x1``) takes the bit from one of them in a read of
 ``ID``; the other's output is open. To set the byte of a metal-only release, move pin
 ``B2`` of each changed bit's gate to that bit's other tie cell. Release 1.2 reads 0x02
-there, as release 1.1 does.
+there, as release 1.1 does, and release 1.3 reads 0x03.
+
+Release 1.3 used 12 gates and one flop of clusters ``c02``, ``c03`` and ``c04``, by
+the register port, for the count-ready flag. Its hand-off views carry the spare map of
+release 1.3 and the list of used spares (``cottbus_dpr.used_spares.csv``: cluster,
+instance, master, kind and what the cell does). The map keeps its columns; a used
+spare's ``tie_net`` is the tie net still on one of its inputs, or ``-``. Of the pool,
+372 gates and 63 flops are left. Kinds of which the change took the cells of all three
+clusters no longer reach every register within 30 um: around the register port, the
+stream control and ECO 1's counter, the nearest unused ``AOI21x1`` or ``AO22x1`` is up
+to 49 um away, and ``NOR2x1``, ``NAND2x1`` and ``OAI21x1`` up to 42, 35 and 34 um (Run
+record of ECO 2). Take those kinds from ``c01``, ``c05`` or ``c14`` for the next fix
+there.
 
 Vt mix
 ------
 
-The routed block holds no SLVT cell. In release 1.2, 32,549 of its 37,433 logic cells
-are RVT (87.0%) and 4,884 LVT (13.0%), against the specification's 30% RVT at least;
-the 605 spare, tie and revision cells are all RVT. Release 1.1 has 31,944 RVT (86.7%)
+The routed block holds no SLVT cell. In releases 1.2 and 1.3, 32,549 of its 37,433
+logic cells are RVT (87.0%) and 4,884 LVT (13.0%), against the specification's 30% RVT
+at least; the 605 spare, tie and revision cells are all RVT, and release 1.3 adds no
+cell. Release 1.1 has 31,944 RVT (86.7%)
 of 36,828, and the ECO's 292 cells are all RVT. Release 1.0 has 31,652 RVT (86.6%) of 36,536. The
 clock tree buffers are LVT. Taps and fillers are counted apart.
 

@@ -153,3 +153,12 @@ gives each mode.
      - 0
      - 0
      - 12,397 with macros; 597 cells added, 0 moved, 213 nets rerouted
+   * - `ECO 2 in metal on the routed release 1.2 <13_eco2.rst>`_, release 1.3
+     - b1809e7
+     - metal-only ECO routed, SIGNOFF PASS of the ECO 2 configuration
+     - +107.3 (count-ready paths +352.3)
+     - 0
+     - func +6.9, shift +6.9
+     - 0
+     - 0
+     - 12,397 with macros; 0 cells moved or resized, 1 added and 1 removed (bit-0 revision ties), 38 nets rerouted

@@ -27,6 +27,20 @@ cottbus_dpr_eco1,setup_slack_ns,0.107296
 cottbus_dpr_eco1,synth_cells,33021
 cottbus_dpr_eco1,timed_endpoints,33716
 cottbus_dpr_eco1,wire_length_um,206057
+cottbus_dpr_eco2,bench_latency_excess_cycles,31
+cottbus_dpr_eco2,bench_pixels_per_kcycle,2000
+cottbus_dpr_eco2,cell_area_um2,6076.65
+cottbus_dpr_eco2,core_area_um2,22088.3
+cottbus_dpr_eco2,die_area_um2,23474
+cottbus_dpr_eco2,excepted_endpoints,0
+cottbus_dpr_eco2,exceptions,2
+cottbus_dpr_eco2,hold_slack_ns,0.006861
+cottbus_dpr_eco2,period_ns,1.25
+cottbus_dpr_eco2,power_mw,56.346
+cottbus_dpr_eco2,setup_slack_ns,0.107295
+cottbus_dpr_eco2,synth_cells,33155
+cottbus_dpr_eco2,timed_endpoints,33720
+cottbus_dpr_eco2,wire_length_um,207097
 cottbus_dpr_spares,bench_latency_excess_cycles,31
 cottbus_dpr_spares,bench_pixels_per_kcycle,2000
 cottbus_dpr_spares,cell_area_um2,6076.65

@@ -69,6 +69,7 @@ WORST_PATHS_DIR ?= build/worst_paths
 SIGNOFF_PARASITICS ?= build/signoff/cottbus_dpr/parasitics
 WORST_PATHS_THROUGH ?=
 WORST_PATHS_SETUP_COUNT ?= 10
+WORST_PATHS_HOLD_COUNT ?= 5
 WORST_PATHS_ENV = PATHS_THROUGH="$(WORST_PATHS_THROUGH)" PLATFORM_TCL=$(or $(PLATFORM_DIR),build/platform)/platform.tcl PATHS_DEF=$(ROUTED_DEF) \
 	PATHS_LIBERTY_DIR=$(dir $(SIGNOFF_PARASITICS))liberty
 
@@ -80,7 +81,7 @@ worst-paths:
 		[ -f $$spef ] && [ $$spef -nt $(ROUTED_DEF) ] || \
 			{ echo "worst-paths: $$spef is missing or older than $(ROUTED_DEF); run the sign-off first"; exit 1; }; \
 	done
-	@set -e; for job in "func SS max $(WORST_PATHS_SETUP_COUNT)" "func FF min 5" "shift FF min 5"; do \
+	@set -e; for job in "func SS max $(WORST_PATHS_SETUP_COUNT)" "func FF min $(WORST_PATHS_HOLD_COUNT)" "shift FF min $(WORST_PATHS_HOLD_COUNT)"; do \
 		set -- $$job; \
 		echo "worst-paths: $$1 $$2 $$3"; \
 		$(WORST_PATHS_ENV) PATHS_MODE=$$1 PATHS_CORNER=$$2 PATHS_SIDE=$$3 PATHS_COUNT=$$4 \
@@ -90,7 +91,7 @@ worst-paths:
 			{ tail -n 20 $(WORST_PATHS_DIR)/$$1_$$2_$$3.log; exit 1; }; \
 	done
 	@{ python3 scripts/worst_paths.py $(WORST_PATHS_DIR)/func_SS_max.rpt --count $(WORST_PATHS_SETUP_COUNT) --title "Setup, func, SS" && \
-	  python3 scripts/worst_paths.py $(WORST_PATHS_DIR)/func_FF_min.rpt --count 5 --title "Hold, func, FF" && \
-	  python3 scripts/worst_paths.py $(WORST_PATHS_DIR)/shift_FF_min.rpt --count 5 --title "Hold, shift, FF"; \
+	  python3 scripts/worst_paths.py $(WORST_PATHS_DIR)/func_FF_min.rpt --count $(WORST_PATHS_HOLD_COUNT) --title "Hold, func, FF" && \
+	  python3 scripts/worst_paths.py $(WORST_PATHS_DIR)/shift_FF_min.rpt --count $(WORST_PATHS_HOLD_COUNT) --title "Hold, shift, FF"; \
 	} > $(WORST_PATHS_DIR)/worst_paths.rst
 	@echo "worst-paths: tables in $(WORST_PATHS_DIR)/worst_paths.rst"

@@ -175,8 +175,11 @@ handoff-check-eco2-bad: handoff-spares eco2-layout
 	fi
 
 # Worst paths through the ECO's used spares, on its sign-off parasitics
+# The change ends at three endpoints (the flag's D, read data bit 3 and the next flop of
+# the chain), so three setup and three hold paths of each mode are listed.
 worst-paths-eco2: eco2-layout
 	@cells=$$(awk -F, '!/^#/ && NF && $$1 != "cluster" { printf "%s ", $$2 }' $(ECO2_USED)); \
 	[ -n "$$cells" ] || { echo "worst-paths-eco2: no used spare in $(ECO2_USED)"; exit 1; }; \
 	$(MAKE) worst-paths ROUTED_DEF=$(ECO2_LAYOUT_DIR)/final.def WORST_PATHS_DIR=$(ECO2_DIR)/worst_paths \
-	  SIGNOFF_PARASITICS=build/signoff/cottbus_dpr_eco2/parasitics WORST_PATHS_THROUGH="$$cells"
+	  SIGNOFF_PARASITICS=build/signoff/cottbus_dpr_eco2/parasitics WORST_PATHS_THROUGH="$$cells" \
+	  WORST_PATHS_SETUP_COUNT=3 WORST_PATHS_HOLD_COUNT=3
