@@ -53,7 +53,18 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         them, byte-strobed writes and read-back of every RW register, ignored writes to
         RO registers, address bits 1:0 ignored, SLVERR with
         read data 0 at each of the 1,003 unmapped addresses and no change anywhere, a
-@@ -182,15 +189,18 @@
+@@ -118,7 +125,9 @@
+        value: ``FRAME_COUNT`` over a frame start, ``STATUS`` over the last input beat
+        and over ``pix_out_eof``, ``ERROR`` over a marker error, the OKAY of a commit over
+        the frame start that takes it, and the SLVERR of a table command over the end of
+-       the frame that refused it.
++       the frame that refused it. Start beats back to back, one per cycle, bring
++       ``FRAME_COUNT`` to 0xFFFF, so that every bit is seen set, and one more wraps it
++       to 0.
+      - 1
+    * - ``table``
+      - Single points written and read back. A command acts once: a later write of
+@@ -182,15 +191,18 @@
       - ``DEFOCUS_COUNT`` of the 512-column stripes with every quad flagged (3,840) and
         with none, and of the 64-column stripe with every quad flagged (192) at line
         blanking of 0, 10 and 40 cycles and with long gaps, each frame after one with
@@ -79,7 +90,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       -
     * - ``defocus_long``
       - The rows of ``defocus_rows`` repeated to the 512 x 32,766 frame that its
-@@ -202,6 +212,24 @@
+@@ -202,6 +214,24 @@
         unmapped addresses SLVERR with 0, so an upper count bit decoded at another
         address shows.
       -
@@ -104,7 +115,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The ``defocus_long`` run takes about 18 s, so it is not one of the runs of
  ``design.json``, which gate simulation and the mutants repeat many times. The ECO's
-@@ -252,13 +280,13 @@
+@@ -252,13 +282,13 @@
  --------------
  
  Build the bench from the project's root with the patched RTL and bench that ``make
@@ -295,7 +306,36 @@ diff -ruN a/tb/dpr_tb_pkg.sv b/tb/dpr_tb_pkg.sv
      endtask
  
      static task automatic run_frame(input int slot, input int gap_mode, input string label,
-@@ -3053,11 +3137,14 @@
+@@ -2114,9 +2198,28 @@
+       note("ERROR bits are sticky and clear on a written 1");
+       held_responses(small_slot);
+       check_register(ADDR_FRAME_COUNT, 32'd4, "FRAME_COUNT after four frames");
++
++      // count starts up to 0xFFFF and over the wrap
++      send_starts(32'hFFFF - 4);
++      check_register(ADDR_FRAME_COUNT, 32'hFFFF, "FRAME_COUNT after 65,535 frame starts");
++      send_starts(1);
++      check_register(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT after its wrap");
++      check_errors(ERROR_MARKER, "start beats back to back");
++      clear_errors();
++      note("FRAME_COUNT counts every start to 0xFFFF and wraps to 0");
+       check_errors(32'h0, "registers");
+     endtask
+ 
++    // Sends a start beat in each of count cycles. Every start after the first is a
++    // marker error, and the last carries eol, so that no frame stays open.
++    static task automatic send_starts(input int count);
++      for (int i = 0; i < count; i++) begin
++        @(negedge clk);
++        put_beat(1'b1, i == count - 1, 1'b0, {random_word(), random_word()});
++      end
++      wait_cycles(8);
++    endtask
++
+     // Holds bready or rready low while the register behind the response changes: the
+     // response must keep the value that it showed first.
+     static task automatic held_responses(input int slot);
+@@ -3053,11 +3156,14 @@
        check_errors(32'h0, "reset");
      endtask
  
@@ -315,7 +355,7 @@ diff -ruN a/tb/dpr_tb_pkg.sv b/tb/dpr_tb_pkg.sv
        int slots [2];
        longint span [2];
        int id;
-@@ -3069,12 +3156,17 @@
+@@ -3069,12 +3175,17 @@
        int new_seen [int];
        logic [22:0] previous_count;
        logic [22:0] expected;
@@ -333,7 +373,7 @@ diff -ruN a/tb/dpr_tb_pkg.sv b/tb/dpr_tb_pkg.sv
  
        // measure each case's cycles from pix_in_sof to pix_out_eof
        for (int i = 0; i < 2; i++) begin
-@@ -3082,10 +3174,10 @@
+@@ -3082,10 +3193,10 @@
          align_phase(1'b0);
          send_frame(slots[i], GAP_NONE, 1'b1, -1, 3'b000, -1, 1'b1, id);
          wait_output_eof(id);
@@ -347,7 +387,7 @@ diff -ruN a/tb/dpr_tb_pkg.sv b/tb/dpr_tb_pkg.sv
        end
        previous_count = case_defocus[slots[1]];
  
-@@ -3106,36 +3198,57 @@
+@@ -3106,36 +3217,57 @@
                wait_sof_driven(next_id);
                predicted = record_sof_cycle[next_id % RECORDS] + span[pick];
                wait_until(predicted + delay);
@@ -417,7 +457,7 @@ diff -ruN a/tb/dpr_tb_pkg.sv b/tb/dpr_tb_pkg.sv
      endtask
  
      static task automatic test_defocus();
-@@ -3176,7 +3289,7 @@
+@@ -3176,7 +3308,7 @@
        // the change, read in each cycle around it
        table_load(narrow_slot);
        table_load(small_slot);
@@ -426,7 +466,7 @@ diff -ruN a/tb/dpr_tb_pkg.sv b/tb/dpr_tb_pkg.sv
        pairs = case_pairs[narrow_slot];
  
        // a read held over the change keeps the count before it
-@@ -3407,6 +3520,246 @@
+@@ -3407,6 +3539,246 @@
        check_errors(32'h0, "defocus_long");
      endtask
  
@@ -673,7 +713,7 @@ diff -ruN a/tb/dpr_tb_pkg.sv b/tb/dpr_tb_pkg.sv
      // Runs the test named by +test
      static task automatic main();
        int seed;
-@@ -3466,13 +3819,18 @@
+@@ -3466,13 +3838,18 @@
        store_frames = 0;
  
        if (!$value$plusargs("cases=%s", case_folder))
@@ -693,7 +733,16 @@ diff -ruN a/tb/dpr_tb_pkg.sv b/tb/dpr_tb_pkg.sv
        if (!$value$plusargs("test=%s", test_name))
          test_name = "workload";
        if (!$value$plusargs("seed=%d", seed))
-@@ -3538,6 +3896,11 @@
+@@ -3495,7 +3872,7 @@
+           test_frames();
+         end
+         "registers": begin
+-          watchdog_limit = 60000;
++          watchdog_limit = 130000;
+           start_block();
+           test_registers();
+         end
+@@ -3538,6 +3915,11 @@
            start_block();
            test_defocus_long();
          end
