@@ -400,5 +400,14 @@ the patched RTL (22 faults: clear winning over set, the clear seen at one edge o
 the flag read inverted or at another bit, the clear decoded at another address or
 without the state term, no reset term, the read-back without reset, and others).
 
+A second draw of 30 and 20 mutants (``--seed 2``, ``build/signoff/mut_eco2_seed2``)
+took one mutant in the new logic, the flag stuck at 0, which run ``reset`` caught. Its
+three survivors lie outside the change: the read of ``FRAME_COUNT`` bits 15:13 (the
+ECO 2 bench's ``registers`` run now counts frame starts to 0xFFFF, which catches it), a
+line-buffer tail write enable whose wrong write is always overwritten before it is
+read, and a lost beat in the stream control's table stage that only a table command in
+the second cycle after a frame abandoned inside a row would show (no test yet, a listed
+miss).
+
 Not checked: the unused spares are not simulated; no metal-only repair buffer was
 needed, so the stage's repair path has not run on this layout.
