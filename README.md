@@ -25,7 +25,8 @@ signoff/cottbus_dpr_eco2.toml --release` passes on that layout. The release note
 `doc/release_1.3.rst`. Releases 1.2
 (commit 3305e97, `v1.2`), 1.1 (commit 02a9644, `v1.1`) and 1.0 (commit b4d87c9, `v1.0`)
 are still built and signed off by the same `make signoff`; the RTL and bench are locked
-at release 1.0, and ECOs 1 and 2 live as patches in `eco/`. Nothing is open.
+at release 1.0, and ECOs 1 and 2 live as patches in `eco/`. No sign-off item is
+pending; the known misses of the tests are listed below the targets.
 
 ## Targets
 
