@@ -6,11 +6,14 @@ LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/cottbus_dpr.v)
 LAYOUT_NETLIST_STAMP ?= $(if $(SYNTH_DIR),$(SYNTH_DIR)/synth.done,$(LAYOUT_NETLIST))
 LAYOUT_SDC ?= $(or $(FLOW_SDC),constraints/cottbus_dpr_flow.sdc)
 LAYOUT_PLATFORM ?= $(or $(PLATFORM_DIR),build/platform)/platform.tcl
-LAYOUT_SETTINGS := flow/config.tcl flow/libraries.tcl $(LAYOUT_PLATFORM)
+PART_SETTINGS ?=
+PART_FILES ?=
+LAYOUT_SETTINGS := flow/config.tcl flow/libraries.tcl $(LAYOUT_PLATFORM) $(PART_SETTINGS) $(PART_FILES)
 LAYOUT_MODES := flow/modes.tcl constraints/cottbus_dpr_func.sdc constraints/cottbus_dpr_shift.sdc $(LAYOUT_SDC)
 LAYOUT_LEFS = $(wildcard $(dir $(LAYOUT_PLATFORM))lef/*.lef)
 LAYOUT_ENV = NETLIST_FILE=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
-	LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PLATFORM_DIR=$(abspath $(dir $(LAYOUT_PLATFORM)))
+	LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PLATFORM_DIR=$(abspath $(dir $(LAYOUT_PLATFORM))) \
+	$(if $(PART_SETTINGS),PART_SETTINGS=$(abspath $(PART_SETTINGS)))
 
 # Run one stage in the router and keep its log
 define layout_stage
