@@ -108,6 +108,11 @@ include scripts/eco2_checks.mk
 include eco/eco2/eco2.mk
 include tools/eco2.mk
 
+# The 900 MHz grade (release 1.4): release 1.3's function laid out again for 900 MHz
+include tools/grade900.mk
+include scripts/grade900_checks.mk
+include scripts/def_record.mk
+
 # Continuous integration: the bench, coverage and mutants, the flow through placement, equivalence
 # of the placed netlist, the early sign-off of the placed layout and the own checks
 PLACED_DEF := build/layout/3_place.def
@@ -119,9 +124,11 @@ SIGNOFF_CONFIG := signoff/cottbus_dpr.toml
 ECO1_SIGNOFF_CONFIG := signoff/cottbus_dpr_eco1.toml
 SPARES_SIGNOFF_CONFIG := signoff/cottbus_dpr_spares.toml
 ECO2_SIGNOFF_CONFIG := signoff/cottbus_dpr_eco2.toml
+GRADE900_SIGNOFF_CONFIG := signoff/cottbus_dpr_900.toml
 
-ci: model-test bench-signoff bench-signoff-eco1 lock-spares bench-signoff-eco2 store-check-fault vt-check-bad clock-wires-bad \
+ci: model-test bench-signoff bench-signoff-eco1 lock-spares bench-signoff-eco2 lock-grade900 store-check-fault vt-check-bad clock-wires-bad \
 	spare-check-bad clock-check-spares-bad spare-check-used-bad clock-check-used-bad \
+	grade900-design-check grade900-design-check-bad period-literals period-literals-bad \
 	layout check-floorplan-bad check-floorplan-outline-bad check-floorplan-spares-bad check-floorplan-used-bad \
 	early-signoff
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
@@ -150,21 +157,29 @@ lock-spares: eco1-src
 bench-signoff-eco2: eco2-src
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_eco2
 
+# The 900 MHz grade has release 1.3's function and bench, so only its lock and design
+# description are read here
+lock-grade900: eco2-src
+	signoff run $(GRADE900_SIGNOFF_CONFIG) --only lock,design --out build/signoff/ci_lock_grade900
+
 early-signoff: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early
 
 # Sign-off: every level from a clean checkout to GDS, the sign-off command, and the
 # project's own checks of what the command does not measure, for release 1.0, for
 # ECO 1 on its routed database (release 1.1), for the spare cells on that (release
-# 1.2) and for ECO 2 in metal on the spare layout (release 1.3). Routing adds buffers, so
-# the final utilization is held only loosely here; the starting 54% is held by the
-# floorplan check.
+# 1.2), for ECO 2 in metal on the spare layout (release 1.3) and for the 900 MHz grade
+# (release 1.4). The routed DEFs of releases 1.0 to 1.3 must equal the record. Routing adds
+# buffers, so the final utilization is held only loosely here; the starting 54% is held
+# by the floorplan check.
 UTILIZATION_MAX ?= 60
 
 .PHONY: signoff own-checks
 
 signoff: synth routed check-floorplan own-checks eco1 own-checks-eco1 handoff-eco1 spares own-checks-spares handoff-spares \
-	eco2 own-checks-eco2 handoff-eco2
+	eco2 own-checks-eco2 handoff-eco2 grade900 own-checks-grade900 handoff-grade900
+	$(MAKE) def-check
+	$(MAKE) def-check-bad
 	signoff run $(SIGNOFF_CONFIG) -j 8
 	$(MAKE) handoff-check
 	$(MAKE) handoff-check-bad
@@ -182,6 +197,11 @@ signoff: synth routed check-floorplan own-checks eco1 own-checks-eco1 handoff-ec
 	$(MAKE) spare-check-eco2-bad
 	$(MAKE) check-floorplan-eco2-bad
 	$(MAKE) worst-paths-eco2
+	$(MAKE) grade900-distance
+	signoff run $(GRADE900_SIGNOFF_CONFIG) -j 8
+	$(MAKE) handoff-check-grade900
+	$(MAKE) spare-check-grade900-bad
+	$(MAKE) worst-paths-grade900
 
 own-checks: routed
 	$(MAKE) vt-check VT_NETLIST=build/layout/final.def

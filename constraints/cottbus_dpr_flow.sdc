@@ -4,7 +4,12 @@
 # analysis, while synthesis and the block's timing views read this file as it is.
 
 # Core clock
-create_clock -name clk -period 1250 [get_ports clk]
+# The period is the part's setting: the 800 MHz part's file is read here unless a
+# grade's clock file was read first.
+if {![info exists ::dpr_clk_period]} {
+  source [file join [file dirname [info script]] cottbus_dpr_800_clock.sdc]
+}
+create_clock -name clk -period $::dpr_clk_period [get_ports clk]
 
 # Register clock
 set divider_gate_output [get_pins -hierarchical u_clock_divider*/GCLK]

@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] cottbus_dpr_flow.sdc]
 set_clock_uncertainty -setup 305 [all_clocks]
 
 # Size the paths into the SRAMs for 650 ps, leaving room for the buffers that the
-# macro's 55 ps hold time needs on every input. The limit takes the place of the
-# 1250 ps period, and the uncertainty and the macro's setup time still come off it.
+# macro's 55 ps hold time needs on every input. The limit, 100 ps under the period,
+# takes the place of the period, and the uncertainty and the macro's setup time still
+# come off it.
 set sram_inputs [get_pins -hierarchical {*/addr_in* */wd_in* */we_in */ce_in}]
-set_max_delay 1150 -to $sram_inputs
+set_max_delay [expr {$::dpr_clk_period - 100}] -to $sram_inputs

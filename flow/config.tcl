@@ -75,6 +75,13 @@ set scan_out_pattern {scan_out[%d]}
 set place_density 0.62
 set place_seed 1
 
+# Judgement of a placement
+# A part may repair setup on the placement, with the listed kinds of move, and stop
+# there unless func SS keeps the least setup slack given, in ps. The 800 MHz part
+# repairs from the clock tree on and sets no floor.
+set place_setup_moves {}
+set place_setup_floor {}
+
 # Routing
 # M1 holds the cell pins and rails, so signal routing starts on M2.
 set signal_bottom_layer M2
@@ -92,3 +99,15 @@ set hold_margin 10
 # Setup is repaired to a margin, so that the slack left after the tree does not hang on
 # where a repair that only mends misses happens to stop.
 set setup_margin 40
+
+# Detailed routing starts only if setup at SS on the repaired global routes misses by
+# no more than this share of the core period.
+set route_start_share 0.02
+
+# A speed grade's own settings
+# A grade names its settings file in PART_SETTINGS; it reads the grade's clock file and
+# changes the settings above that the grade needs. Without it the settings above stand.
+set part_settings [setting_from_env PART_SETTINGS ""]
+if {$part_settings ne ""} {
+    source $part_settings
+}

@@ -87,6 +87,17 @@ if {[llength $open_supplies] > 0} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Repair setup on the placement where the part asks for it
+# Only the listed kinds of move are made, so that a grade closes first with threshold
+# swaps and sizing of the failing cones, as its plan orders.
+if {[llength $place_setup_moves] > 0} {
+    estimate_parasitics -placement
+    report_scene_timing place_before_repair
+    repair_timing -setup -setup_margin $setup_margin -sequence [join $place_setup_moves ,]
+    detailed_placement
+    check_placement -verbose
+}
+
 # Report timing in both modes
 estimate_parasitics -placement
 report_scene_timing place
@@ -111,6 +122,18 @@ foreach net [$block getNets] {
 set enable_nets [lsort -integer -decreasing -index 1 $enable_nets]
 puts "scan_en: [llength $enable_nets] nets drive SE pins, largest [lindex $enable_nets 0]"
 
+# Stop where the part sets a floor that the placement misses
+# The placement is then written under another name, for its reports, and not passed on.
+if {$place_setup_floor ne ""} {
+    set place_setup [scene_slack func_SS max]
+    puts [format "placement: func SS setup %.1f ps against the floor of %.1f ps" $place_setup $place_setup_floor]
+    if {$place_setup < $place_setup_floor} {
+        write_db $layout_dir/3_place_missed.odb
+        error [format "placement: func SS setup slack %.1f ps, below the floor of %.1f ps" \
+            $place_setup $place_setup_floor]
+    }
+}
+
 write_db $layout_dir/3_place.odb
 write_def $layout_dir/3_place.def
 write_verilog $layout_dir/3_place.v
@@ -119,3 +142,4 @@ write_verilog $layout_dir/3_place.v
 global_route -congestion_report_file $report_dir/place_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_scene_timing place_grt
+

@@ -36,10 +36,10 @@ global_route -end_incremental -congestion_report_file $report_dir/route_congesti
 estimate_parasitics -global_routing
 report_scene_timing grt
 
-# Stop before detailed routing on a setup miss beyond 2% of the core period
+# Stop before detailed routing on a setup miss beyond the part's share of the core period
 # Global-route estimates read a little pessimistic against extraction, so a smaller
 # miss is left to the routed repair.
-set route_start_limit [expr {-0.02 * [get_property [get_clocks clk] period]}]
+set route_start_limit [expr {-$route_start_share * [get_property [get_clocks clk] period]}]
 set grt_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 if {$grt_setup < $route_start_limit} {
     write_db $layout_dir/5_1_grt.odb

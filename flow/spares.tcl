@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] config.tcl]
 source $root_dir/flow/modes.tcl
 source $root_dir/flow/routing.tcl
 source $root_dir/flow/spares_settings.tcl
+if {[info exists part_spare_settings]} {
+    source $part_spare_settings
+}
 set start_dir [setting_from_env SPARES_START_DIR $root_dir/build/eco1/layout]
 set report_dir $layout_dir/reports
 file mkdir $report_dir
@@ -481,7 +484,7 @@ proc map_line {cluster inst kind} {
         [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}] $tie]
 }
 set handle [open $layout_dir/spare_map.csv w]
-puts $handle "# Spare map of $design release 1.2, written by flow/spares.tcl"
+puts $handle "# Spare map of $design $spare_map_release, written by flow/spares.tcl"
 puts $handle "# The revision group sits in cluster $revision_cluster, by the register port."
 puts $handle "cluster,instance,master,kind,vt,x_um,y_um,tie_net"
 dict for {cluster entry} $clusters {

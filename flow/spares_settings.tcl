@@ -34,3 +34,6 @@ set revision_gate_master AO22x1_ASAP7_75t_R
 set revision_inverter_master INVx1_ASAP7_75t_R
 set revision_tie_low TIELOx1_ASAP7_75t_R
 set revision_tie_high TIEHIx1_ASAP7_75t_R
+
+# Release named in the spare map
+set spare_map_release "release 1.2"

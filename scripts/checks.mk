@@ -6,8 +6,9 @@ ROUTED_SPEF ?= $(CHECKS_LAYOUT_DIR)/6_final.spef
 UTILIZATION_DEF ?= $(ROUTED_DEF)
 CLOCK_CHECK_SPARES ?=
 CLOCK_CHECK_USED ?=
+CLOCK_CHECK_MODES ?=
 CLOCK_CHECK = python3 scripts/clock_check.py --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) $(if $(CLOCK_CHECK_SPARES),--spare-map $(CLOCK_CHECK_SPARES)) \
-	$(if $(CLOCK_CHECK_USED),--used-spares $(CLOCK_CHECK_USED))
+	$(if $(CLOCK_CHECK_USED),--used-spares $(CLOCK_CHECK_USED)) $(foreach mode,$(CLOCK_CHECK_MODES),--mode $(mode))
 
 .PHONY: clock-check clock-check-fail utilization utilization-fail
 
@@ -70,6 +71,8 @@ SIGNOFF_PARASITICS ?= build/signoff/cottbus_dpr/parasitics
 WORST_PATHS_THROUGH ?=
 WORST_PATHS_SETUP_COUNT ?= 10
 WORST_PATHS_HOLD_COUNT ?= 5
+WORST_PATHS_SDC_PREFIX ?= constraints/cottbus_dpr_
+WORST_PATHS_FAILING ?=
 WORST_PATHS_ENV = PATHS_THROUGH="$(WORST_PATHS_THROUGH)" PLATFORM_TCL=$(or $(PLATFORM_DIR),build/platform)/platform.tcl PATHS_DEF=$(ROUTED_DEF) \
 	PATHS_LIBERTY_DIR=$(dir $(SIGNOFF_PARASITICS))liberty
 
@@ -85,8 +88,9 @@ worst-paths:
 		set -- $$job; \
 		echo "worst-paths: $$1 $$2 $$3"; \
 		$(WORST_PATHS_ENV) PATHS_MODE=$$1 PATHS_CORNER=$$2 PATHS_SIDE=$$3 PATHS_COUNT=$$4 \
-			PATHS_SDC=constraints/cottbus_dpr_$$1.sdc PATHS_SPEF=$(SIGNOFF_PARASITICS)/$$2.spef \
+			PATHS_SDC=$(WORST_PATHS_SDC_PREFIX)$$1.sdc PATHS_SPEF=$(SIGNOFF_PARASITICS)/$$2.spef \
 			PATHS_REPORT=$(WORST_PATHS_DIR)/$$1_$$2_$$3.rpt \
+			PATHS_FAILING=$(if $(WORST_PATHS_FAILING),$(WORST_PATHS_DIR)/$$1_$$2_$$3_failing.rpt) \
 			openroad -exit -threads 4 scripts/worst_paths.tcl > $(WORST_PATHS_DIR)/$$1_$$2_$$3.log 2>&1 || \
 			{ tail -n 20 $(WORST_PATHS_DIR)/$$1_$$2_$$3.log; exit 1; }; \
 	done

@@ -54,3 +54,10 @@ if {[info exists ::env(PATHS_THROUGH)] && $::env(PATHS_THROUGH) ne ""} {
 }
 report_checks -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack {*}$through \
     -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 1 > $::env(PATHS_REPORT)
+
+# List every failing endpoint where asked
+if {[info exists ::env(PATHS_FAILING)] && $::env(PATHS_FAILING) ne ""} {
+    report_checks -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+        -format end -digits 1 > $::env(PATHS_FAILING)
+    puts "worst_paths: failing endpoints in $::env(PATHS_FAILING)"
+}

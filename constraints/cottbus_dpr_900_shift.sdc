@@ -1,0 +1,4 @@
+# Cottbus-DPR 900 MHz grade: the shift constraints at the grade's clock
+
+source [file join [file dirname [info script]] cottbus_dpr_900_clock.sdc]
+source [file join [file dirname [info script]] cottbus_dpr_shift.sdc]

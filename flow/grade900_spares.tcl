@@ -1,0 +1,8 @@
+# 900 MHz grade spare settings
+
+# Revision value of ID[7:0]
+# The grade has release 1.3's function, and ID names the function.
+set revision_value 0x03
+
+# Release named in the spare map
+set spare_map_release "release 1.4, the 900 MHz grade"

@@ -1,0 +1,3 @@
+# Grade constraints with the period written out
+
+create_clock -name clk -period 1111 [get_ports clk]
