@@ -419,3 +419,101 @@ named in the release note of release 1.3.
      - Each changed check keeps its release 1.2 command line and still passes release
        1.2's layout and refuses its bad inputs.
      - ``make signoff`` (own checks of all four layouts) and CI's bad-input runs
+
+Release 1.4
+-----------
+
+The plan of the 900 MHz grade (release 1.3's function laid out again for a 900 MHz
+core clock on release 1.3's footprint) was reviewed against release 1.3's project, the
+requirements and the 800 MHz limits before the grade's flow was written, by reading
+alone. Each finding below names the test or run that covers it. The figures come from
+the grade's run record and the sign-off of ``signoff/cottbus_dpr_900.toml`` in the
+clean-checkout ``make signoff`` named in the release note of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Release 1.3's design description gives ``clk`` 1.25 ns, and sign-off passes it
+       to every bench run, so the power workload would run at 800 MHz while the
+       grade's constraints say 900 MHz, and power and drop would read about 11% low.
+     - serious
+     - The grade has its own design description, ``grade900/design.json``, generated
+       from release 1.3's with the grade's clock setting. Bench files, data and runs
+       are unchanged.
+     - Sign-off ``power`` and ``ir`` of the grade; ``make grade900-design-check`` and
+       its bad input (release 1.3's description refused, CI); the descriptions compared
+       in the run record
+   * - G2
+     - A placement gate at 5% of the period would pass a layout 20 to 30 ps short, which
+       then fails sign-off after a detailed route.
+     - serious
+     - Placement repairs setup with threshold swaps, sizing and pin swaps only, and the
+       stage stops unless ``func`` SS keeps 0 ps with scan flops, clock gates, OCV and
+       uncertainty in. Detailed routing starts only if the repaired global routes keep
+       0 ps and have no overflow.
+     - Placement and global-route timing of the attempt in the run record; sign-off
+       ``slack``
+   * - G3
+     - A register added to a failing cone would make ``LATENCY_EXCESS`` 32, which the
+       bench's "constant and at most 40" passes, while demosaic aligns to 31.
+     - serious
+     - No RTL change was made. A goal holds ``bench_latency_excess_cycles`` at exactly
+       31 in the grade's configuration.
+     - Sign-off ``goals`` and bench ``workload`` of the grade
+   * - G4
+     - Making the period a setting edits files that releases 1.0 to 1.3 read, and no
+       record of their routed DEFs existed, so a changed release would go unseen.
+     - serious
+     - The period is one setting per part (``cottbus_dpr_800_clock.sdc`` and
+       ``cottbus_dpr_900_clock.sdc``), read by the flow constraints. The shared flow
+       files change only where the part's settings leave the releases' runs as they
+       were. ``runs/release_defs.txt`` records the checksum of each release's routed
+       DEF, and ``make signoff`` compares each rebuilt DEF with it.
+     - ``make def-check`` in ``make signoff`` and its bad input ``def-check-bad`` (one
+       digit changed); ``make period-literals`` and its bad input (CI)
+   * - G5
+     - The floorplan check holds 54 +- 1% of the fixed core, so a resynthesis that
+       upsizes across the design fails it.
+     - serious
+     - The band binds the grade. Its synthesis at the grade's period starts at 54.97%,
+       inside the band. Setup at placement was closed by threshold swaps and sizing.
+     - Floorplan check of the grade's layout; run record (cell area and utilization)
+   * - G6
+     - The requirements give the register port at 400 MHz, and the grade runs it at
+       450 MHz.
+     - minor
+     - The Interface and the Integration notes state the grade's register clock.
+     - Integration notes; bench ``reset`` in the grade's sign-off
+   * - G7
+     - The grade reads ``ID`` 0x44505203 like release 1.3, while software was told to
+       tell releases apart by ``ID``.
+     - minor
+     - ``ID`` names the function. A later metal-only change on either part takes the
+       next revision number that neither part has used, and the SoC tells the parts
+       apart by its own part number.
+     - Integration notes; spare check of the grade's layout (revision 0x03) and its bad
+       input against 0x02
+   * - G8
+     - The port budgets count from the mean clock arrival, so 476 ps are left at the
+       pixel outputs for the register's offset, clock to output and wire.
+     - minor
+     - Stated as a risk in the Plan.
+     - Sign-off ``sdc`` and ``slack`` of the grade
+   * - G9
+     - The SoC balances its clock to release 1.3's mean arrival, and a new tree moves
+       it.
+     - minor
+     - The Integration notes give the grade's mean arrivals and insertion delays.
+     - Own clock check of the grade; Integration notes
+   * - G10
+     - ``[frozen]`` kept no supply layer, while the SoC connects at the M9 straps.
+     - minor
+     - ``[frozen]`` also holds layers M8 and M9.
+     - Sign-off ``frozen`` of the grade

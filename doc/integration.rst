@@ -4,7 +4,8 @@ Integration notes
 Cottbus-DPR is delivered as a hardened block with its layout, timing views,
 constraints and pin order. This document lists what the SoC around it must provide.
 
-Integrate release 1.3. It is release 1.2 with ECO 2, which adds ``STATUS.COUNT_READY``
+Integrate release 1.3 where ``clk`` runs at up to 800 MHz, and release 1.4, the
+900 MHz grade, where it runs at up to 900 MHz (see `900 MHz grade`_). Release 1.3 is release 1.2 with ECO 2, which adds ``STATUS.COUNT_READY``
 and changes ``ID`` to 0x44505203 (Plan, ECO 2). ECO 2 was made in the metal and via
 layers alone, from release 1.2's spare cells and revision group, so its cells, their
 places, the fill, the ports, pins, pin order, outline, macros, clocks, modes and supply
@@ -364,6 +365,117 @@ at least; the 605 spare, tie and revision cells are all RVT, and release 1.3 add
 cell. Release 1.1 has 31,944 RVT (86.7%)
 of 36,828, and the ECO's 292 cells are all RVT. Release 1.0 has 31,652 RVT (86.6%) of 36,536. The
 clock tree buffers are LVT. Taps and fillers are counted apart.
+
+900 MHz grade
+-------------
+
+Release 1.4 is the 900 MHz grade: release 1.3's function, with the same ports, pin
+places and order, outline, macros, supply straps, modes and scan ports, laid out again
+for a 900 MHz ``clk``. It takes release 1.3's place in the SoC floorplan. Its cells,
+their places, the clock tree and the routing are its own, so use its own views, which
+``make handoff-grade900`` writes into ``build/grade900/handoff/`` with its spare map.
+Everything in this document applies to the grade unless this section says otherwise.
+
+Clocks
+~~~~~~
+
+Drive ``clk`` at up to 900 MHz in functional mode and up to 100 MHz in scan shift. The
+register port runs on ``reg_clk`` at half of ``clk``, 450 MHz, so gate the SoC's AXI
+clock for this port at 450 MHz with ``reg_clk_phase``. The first two ``reg_clk`` edges
+out of reset are 2.222 ns apart.
+
+The grade's tree is its own, so balance the SoC's clock to its mean arrivals, not to
+release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean arrival (ps)
+     - ``reg_clk`` mean arrival (ps)
+     - ``clk`` registers, nominal late arrival (ps)
+     - Timing view's ``clk`` latency, min and max (ps)
+   * - SS
+     - 213.0
+     - 219.1
+     - 213.0 to 237.7
+     - 179.5, 228.5
+   * - TT
+     - 162.1
+     - 166.5
+     - 158.1 to 183.1
+     - 135.7, 179.5
+   * - FF
+     - 133.8
+     - 137.1
+     - 127.3 to 153.6
+     - 111.1, 152.5
+
+The figures are taken as in the table of `Clock latency`_, from the grade's hand-off
+constraints, its clock check and its timing views. Skew at the registers is 24.7 ps on
+``clk`` and 5.3 ps on ``reg_clk`` at SS. The block's port registers lie within 8.6 ps
+of the mean at every corner, and the SRAM clock pins see 235 to 244 ps at SS.
+
+Ports
+~~~~~
+
+The port budgets are the same absolute times as in the 800 MHz part, counted from the
+mean clock arrival: pixel inputs 500 ps and outputs 600 ps on ``clk``, register port
+inputs 1.1 ns and outputs 1.2 ns on ``reg_clk``. With the shorter period, the block
+keeps less inside: 611 ps after a pixel input's budget and 511 ps after a pixel
+output's, before uncertainty, and 1.122 ns and 1.022 ns on the register port. At
+sign-off the pixel outputs keep 181.3 ps of setup at SS.
+
+Software
+~~~~~~~~
+
+The grade reads ``ID`` 0x44505203, as release 1.3, because ``ID`` names the function.
+Tell the two parts apart by the SoC's own part number. A later metal-only change on
+either part takes the next revision number that neither part has used, so one ``ID``
+value always means one function. ``LATENCY_EXCESS`` is 31 cycles in both parts.
+
+Scan
+~~~~
+
+The grade has 8 chains (``build/grade900/final/scan_chains.txt``). Chains 0 to 2 hold
+936 flops and give out their input true, and chains 3 to 7 hold 935 flops and invert.
+Its 68 spare flops are on no chain.
+
+Supply and power
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz part (release 1.3)
+     - 900 MHz grade (release 1.4)
+   * - Macro power at full activity
+     - 3 and 5 mW
+     - 3.375 and 5.625 mW
+   * - Block power on the workload, TT
+     - 56.35 mW
+     - 63.55 mW
+   * - Standard-cell leakage at TT
+     - 11.51 uW
+     - 9.72 uW
+   * - Static IR drop inside the block
+     - 1.23%
+     - 1.79% (VDD), 1.39% (VSS)
+
+The macros' leakage (902.3 uW at TT in their views) is the same in both parts. The
+grade's VDD peak lies at a clock leaf buffer at the end of a row segment below the
+second line buffer, so the SoC's share of the 2% budget is 0.21% (1.5 mV) there.
+
+Spare cells and Vt
+~~~~~~~~~~~~~~~~~~
+
+The grade holds 34 clusters of the same mix as release 1.2 (408 gates and 68 flops,
+with 136 tie cells), placed by release 1.2's rules: every register lies within 27.6 um
+of a cluster holding every kind. None is used. Its revision group reads 0x03. Of its
+39,005 logic cells, 37,206 are RVT (95.4%) and 1,799 LVT, with no SLVT: 1,283 on the clock
+network (tree buffers, clock gates, divider), 498 on the late paths and 18 tie cells. A leakage-recovery stage took 2,758
+LVT cells back to RVT after timing closure.
 
 What was not checked
 --------------------

@@ -25,7 +25,7 @@ port, which works on ``reg_clk`` (``clk`` divided by two inside the block, see
      - 1
      - in
      -
-     - Core clock, 800 MHz
+     - Core clock, 800 MHz (900 MHz in the 900 MHz grade, release 1.4)
    * - ``rst_n``
      - 1
      - in
@@ -145,7 +145,7 @@ When every row arrives on consecutive cycles, each output beat leaves exactly tw
 input line periods plus a fixed number of cycles, ``LATENCY_EXCESS``, after its input
 beat. This holds for every row, the last two included. ``LATENCY_EXCESS`` depends only
 on ``NUM_DISPARITIES`` and is at most 40 cycles; the testbench measures it on every
-row. A line period is the number of cycles from the first beat of one row to the
+row. It is 31 cycles in every release, the 900 MHz grade included. A line period is the number of cycles from the first beat of one row to the
 first beat of the next.
 
 Gaps in the input delay the output by the same number of cycles: the block holds its
@@ -262,8 +262,11 @@ Registers
      - 31:0
      - 0x44505203
      - Block identifier (31:8) and version (7:0); 0x44505201 in release 1.0,
-       0x44505202 in releases 1.1 and 1.2. From release 1.2 on, bits 7:0 can be
-       changed by a metal-only release (Plan, Spare cells)
+       0x44505202 in releases 1.1 and 1.2, 0x44505203 in release 1.3 and in the
+       900 MHz grade (release 1.4), which has release 1.3's function. From release 1.2
+       on, bits 7:0 can be changed by a metal-only release (Plan, Spare cells). The
+       version names the function, not the part: a later metal-only change on either
+       part takes the next number that neither part has used
    * - 0x004
      - ``CONTROL``
      - RW
@@ -529,9 +532,9 @@ Register clock
 ``reg_clk`` is ``clk`` passed through a clock gate whose enable toggles every cycle,
 so ``reg_clk`` has a rising edge at every second rising edge of ``clk``.
 ``reg_clk_phase`` is that enable, taken from a register: it is high in every ``clk``
-cycle that ends with a rising edge of ``reg_clk``. The SoC gates its 400 MHz AXI clock
-from the same clock spine with ``reg_clk_phase``, so both sides of the register port
-see the same edges.
+cycle that ends with a rising edge of ``reg_clk``. The SoC gates its AXI clock (400 MHz
+with the 800 MHz part, 450 MHz with the 900 MHz grade) from the same clock spine with
+``reg_clk_phase``, so both sides of the register port see the same edges.
 
 The two clocks are synchronous, and every path between them is timed as one ``clk``
 cycle. All state that the datapath sets or uses (the committed and active sets, the
@@ -575,7 +578,8 @@ and the AXI ready signals are low.
 Let ``e0`` be the last ``clk`` edge at which ``rst_n`` is sampled low, and ``e1``,
 ``e2`` and so on the edges after it. The block leaves reset at ``e1``. ``reg_clk`` has
 rising edges at ``e1``, ``e3``, ``e5`` and so on, so its first two edges out of reset
-are 2.5 ns apart; ``reg_clk_phase`` is low in the cycle that ends at ``e2`` and
+are two ``clk`` periods apart (2.5 ns in the 800 MHz part, 2.222 ns in the 900 MHz
+grade); ``reg_clk_phase`` is low in the cycle that ends at ``e2`` and
 alternates from there. ``e3`` is the first ``reg_clk`` edge at which the register port
 is out of reset. Its ready outputs are registered, so they are low up to ``e3`` and the
 first transfer can be accepted at ``e5``. A master may present a transfer from ``e1`` on;

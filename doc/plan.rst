@@ -781,3 +781,143 @@ bit 0 shows as one cell added (``revision_tiehi0``) and one removed
 (``revision_tielo0``); the goals hold these at exactly 1 and the cells moved and
 resized at 0. Every cluster tie cell keeps a load.
 
+
+900 MHz grade
+-------------
+
+A faster SoC reads the sensor out at 900 MHz, two pixels a cycle (1.8 Gpixel/s). The
+900 MHz grade implements release 1.3's function a second time for that clock, on
+release 1.3's outline, ports, pins, pin order and supply straps, so that it takes the
+same place in the SoC floorplan. It is a new synthesis, placement, clock tree and route
+of the same RTL, not an ECO, and ships as release 1.4. The 800 MHz part (releases 1.0
+to 1.3) stays as it is, and ``make signoff`` still builds and signs it off.
+
+What stays
+~~~~~~~~~~
+
+The grade has release 1.3's RTL, bench and model (the release RTL with ECO 1's and
+ECO 2's patches), so its throughput is two pixels a cycle and ``LATENCY_EXCESS`` is 31
+cycles, as in release 1.3. ``ID`` reads 0x44505203, because it names the function and
+not the part. Ports, pin places and order, the 216.81 x 108.27 um outline, the seven
+macros and their places, the M8 and M9 supply straps, signals on M1 to M7, the clock
+structure, the modes and the 8 balanced scan chains shifted at 100 MHz all stay. The
+limits are the block's (SS 0.63 V 100 C with 5% OCV, 35 ps setup and 8 ps hold
+uncertainty, insertion within 350 ps on ``clk`` and 420 ps on ``reg_clk``, skew within
+80 ps, the port budgets as absolute times from the mean clock arrival, static drop
+within 2%, no SLVT cell and at least 30% RVT), and the starting utilization is held at
+54 +- 1% of the fixed core.
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz part (release 1.3)
+     - 900 MHz grade (release 1.4)
+   * - ``clk`` period
+     - 1.25 ns
+     - 1.111 ns
+   * - ``reg_clk`` period
+     - 2.5 ns (400 MHz)
+     - 2.222 ns (450 MHz)
+   * - Macro power for the drop analysis
+     - 3 and 5 mW
+     - 3.375 and 5.625 mW
+   * - Clock setting
+     - ``constraints/cottbus_dpr_800_clock.sdc``
+     - ``constraints/cottbus_dpr_900_clock.sdc``
+   * - Design description
+     - ``eco/eco2/design.json``
+     - ``grade900/design.json``
+   * - Flow settings
+     - ``flow/config.tcl``
+     - ``flow/config.tcl``, then ``flow/grade900.tcl``
+   * - Sign-off configuration
+     - ``signoff/cottbus_dpr_eco2.toml``
+     - ``signoff/cottbus_dpr_900.toml``
+   * - Build folder
+     - ``build/layout`` to ``build/eco2``
+     - ``build/grade900``
+
+Each part's clock period is one setting, in its clock file. The flow constraints read
+the 800 MHz file unless a grade's file was read first, and derive ``reg_clk`` from
+``clk`` by the divider's edges. The synthesis limit into the SRAMs is the period less
+100 ps. The grade's mode, flow and synthesis constraints read its clock file and then
+the shared files, and its flow settings read the clock file too, so every stage, the
+clock check, the worst-path tables, the hand-off views and the power workload take the
+grade's period from that one line. The grade's design description is generated from
+release 1.3's with that period (``scripts/grade_design.py``), since sign-off runs the
+power workload at the description's period.
+
+The flow files that releases 1.0 to 1.3 read change only where the part's settings
+leave their runs as they were. ``runs/release_defs.txt`` records the checksum of each
+release's routed DEF, and ``make signoff`` fails if a rebuilt DEF differs from it.
+
+Timing
+~~~~~~
+
+The period shrinks by 139 ps. Timed with the grade's constraints, release 1.3's routed
+layout misses setup by 31.7 ps at 24 endpoints: the shading unit's gain multiply
+(``pixels5`` to ``shaded6``), the disparity search's cost adders (``left_*`` to
+``cost_enter`` and ``cost_leave``) and three reconstruction endpoints. Each attempt is
+judged at placement, then at global route, before any detailed route. Placement
+repairs setup with threshold swaps, sizing and pin swaps only, which keep the cell area
+in the utilization band, and stops unless ``func`` SS keeps 0 ps with the scan flops,
+clock gates, OCV and uncertainty in. Detailed routing starts only if the repaired
+global routes keep 0 ps and have no overflow.
+
+The grade is synthesized against its own constraints, with the same margins as the
+800 MHz part (stages sized with a 305 ps setup uncertainty). Its netlist starts at
+54.97% of the fixed core, inside the band, so the first attempt takes it, with the
+threshold swaps and sizing at placement. Had that attempt missed the bar, the next
+would have placed the failing cones with their registers, then turned to the clock
+gates' enable paths, which reach a gate early in the tree, and then to the paths
+between ``clk`` and ``reg_clk``. Only if three attempts, each with its cause read from
+the paths, missed the bar would an RTL change move logic between existing register
+stages, with ``LATENCY_EXCESS`` kept at 31.
+
+At the pixel outputs the 600 ps budget leaves 511 ps of the period, and 476 ps after
+the uncertainty, for the register's offset from the mean clock arrival, its clock to
+output and the wire. The register port's outputs keep 1.022 ns.
+
+Vt and leakage
+~~~~~~~~~~~~~~
+
+Synthesis and repair take LVT cells where a path needs them. After the last timing
+repair, a leakage-recovery stage on the routed database (``flow/leakage.tcl``) takes
+LVT cells back to RVT of the same footprint while every path through them keeps 25 ps
+of setup slack at SS. It works in rounds from the cells with the most slack, and takes
+back every cell of a round that leaves a path under the margin, since every such path
+runs through a cell of that round. Cells on the clock network (tree buffers, clock
+gates, the divider) keep their threshold, so that the arrivals stay. A swap changes no
+footprint, so no wire moves. The RVT share and the cells' leakage at TT are written
+before and after.
+
+Hold
+~~~~
+
+More LVT cells make short paths faster. Hold is repaired in both modes at SS and FF,
+with the flow's 10 ps margin, by RVT buffers and delay cells, never SLVT, and the worst
+hold of each mode at FF is recorded.
+
+Spares and revision group
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage of release 1.2 runs on the grade's routed database with its own
+settings: every register lies within 30 um of a cluster that holds every kind, inputs
+are tied, outputs open, no spare is on a chain or the clock, and the revision group
+holds 0x03. A later metal-only change on either part takes the next revision number
+that neither part has used, so one ``ID`` value always means one function. The grade's
+spare map goes into its hand-off.
+
+Sign-off
+~~~~~~~~
+
+``signoff/cottbus_dpr_900.toml`` includes the grade's locked limits (the block's at
+1.111 and 2.222 ns, with the scaled macro power), its design description, and the
+grade's synthesis as the reference. Its frozen check starts from release 1.3's routed
+layout and keeps ports, pins, pin order, outline and the layers M8 and M9. A goal holds
+``bench_latency_excess_cycles`` at exactly 31. The project's own checks run on the
+grade's layout as on every other, and its hand-off views come from its layout.

@@ -162,3 +162,21 @@ gives each mode.
      - 0
      - 0
      - 12,397 with macros; 0 cells moved or resized, 1 added and 1 removed (bit-0 revision ties), 38 nets rerouted
+   * - `900 MHz grade <14_grade900.rst>`_: release 1.3's layout timed at 1.111 ns (distance)
+     - 641d408
+     - report
+     - -31.7 (24 endpoints)
+     - -255.9
+     - func +6.9, shift +6.9
+     -
+     -
+     - 12,397 with macros
+   * - `900 MHz grade <14_grade900.rst>`_, attempt 1, release 1.4
+     - 641d408
+     - placed +117.4, global route +70.9, routed +67.8; leakage recovery, spares; SIGNOFF PASS of the grade's configuration
+     - +30.2
+     - 0
+     - func +8.8, shift +8.8
+     - 1 track on 1 M6 edge over the adjusted capacity, free tracks left
+     - 0
+     - 12,701 with macros; 95.4% RVT after recovery (88.1% before)

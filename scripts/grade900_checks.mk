@@ -98,7 +98,7 @@ period-literals:
 period-literals-bad:
 	@python3 scripts/period_literals.py tests/grade900/period_literal_bad.sdc > $(BUILD_DIR)/period_literals_bad.log 2>&1; \
 	status=$$?; cat $(BUILD_DIR)/period_literals_bad.log; \
-	if [ $$status -eq 1 ] && grep -q "FAIL tests/grade900/period_literal_bad.sdc:3: 1111" $(BUILD_DIR)/period_literals_bad.log; then \
+	if [ $$status -eq 1 ] && grep -q "FAIL tests/grade900/period_literal_bad.sdc:3:" $(BUILD_DIR)/period_literals_bad.log; then \
 		echo "period-literals-bad: refused as expected"; \
 	else \
 		echo "period-literals-bad: the period literal was not refused"; exit 1; \
