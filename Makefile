@@ -128,7 +128,7 @@ GRADE900_SIGNOFF_CONFIG := signoff/cottbus_dpr_900.toml
 
 ci: model-test bench-signoff bench-signoff-eco1 lock-spares bench-signoff-eco2 lock-grade900 store-check-fault vt-check-bad clock-wires-bad \
 	spare-check-bad clock-check-spares-bad spare-check-used-bad clock-check-used-bad \
-	grade900-design-check grade900-design-check-bad period-literals period-literals-bad \
+	grade900-design-check grade900-design-check-bad period-literals period-literals-bad ir-figures-bad \
 	layout check-floorplan-bad check-floorplan-outline-bad check-floorplan-spares-bad check-floorplan-used-bad \
 	early-signoff
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)

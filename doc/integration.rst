@@ -374,6 +374,8 @@ places and order, outline, macros, supply straps, modes and scan ports, laid out
 for a 900 MHz ``clk``. It takes release 1.3's place in the SoC floorplan. Its cells,
 their places, the clock tree and the routing are its own, so use its own views, which
 ``make handoff-grade900`` writes into ``build/grade900/handoff/`` with its spare map.
+After the grade's sign-off, ``make handoff-ir-grade900`` adds its IR drop figures
+(``cottbus_dpr.ir_drop.csv``: drop, worst node and its place for each rail).
 Everything in this document applies to the grade unless this section says otherwise.
 
 Clocks

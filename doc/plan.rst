@@ -899,8 +899,9 @@ Hold
 ~~~~
 
 More LVT cells make short paths faster. Hold is repaired in both modes at SS and FF,
-with the flow's 10 ps margin, by RVT buffers and delay cells, never SLVT, and the worst
-hold of each mode at FF is recorded.
+with the flow's 10 ps margin, by RVT buffers, never SLVT; the kit's delay cells are
+fractional sizes, which the platform bars. The worst hold of each mode at FF is
+recorded.
 
 Spares and revision group
 ~~~~~~~~~~~~~~~~~~~~~~~~~

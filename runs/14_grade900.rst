@@ -346,7 +346,8 @@ the layout against 0x02. ``make handoff-check-grade900`` passes on the grade's v
 the constraints as read equal sign-off's, 12 timing figures agree within 1 ps (the 12
 of shift mode cannot be read in OpenSTA, as in every release), the LEF has every pin on
 its planned edge and layer, 66 Liberty arcs agree with the routed timing within 1 ps,
-and the three netlists hold no SLVT cell.
+and the three netlists hold no SLVT cell. ``make handoff-ir-grade900`` adds the IR
+drop figures of the sign-off to the views.
 
 What was not checked
 --------------------

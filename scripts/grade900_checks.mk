@@ -7,7 +7,7 @@ GRADE900_MODES := func=constraints/cottbus_dpr_900_func.sdc shift=constraints/co
 
 .PHONY: grade900-design-check grade900-design-check-bad grade900-distance own-checks-grade900 \
 	check-floorplan-grade900 spare-check-grade900 spare-check-grade900-bad \
-	handoff-grade900 handoff-check-grade900 worst-paths-grade900
+	handoff-grade900 handoff-ir-grade900 ir-figures-bad handoff-check-grade900 worst-paths-grade900
 
 # The grade's design description is release 1.3's with the grade's clock
 grade900-design-check:
@@ -77,7 +77,23 @@ handoff-grade900: grade900
 	$(MAKE) handoff $(GRADE900_HANDOFF_ARGS)
 	cp $(GRADE900_MAP) $(GRADE900_HANDOFF_DIR)/cottbus_dpr.spare_map.csv
 
-handoff-check-grade900: handoff-grade900
+# IR figures of the grade's sign-off, which the hand-off carries beside the views
+handoff-ir-grade900:
+	python3 scripts/ir_figures.py --report $(GRADE900_SIGNOFF)/report.json --release "release 1.4, the 900 MHz grade" \
+	  --out $(GRADE900_HANDOFF_DIR)/cottbus_dpr.ir_drop.csv
+
+# Expect a sign-off report whose drop line cannot be read to be refused
+ir-figures-bad:
+	@python3 scripts/ir_figures.py --report tests/grade900/report_ir_unread.json --release bad \
+		--out $(BUILD_DIR)/ir_figures_bad/ir_drop.csv > $(BUILD_DIR)/ir_figures_bad.log 2>&1; \
+	status=$$?; cat $(BUILD_DIR)/ir_figures_bad.log; \
+	if [ $$status -eq 1 ] && grep -q "FAIL cannot read the ir item drop/VDD" $(BUILD_DIR)/ir_figures_bad.log; then \
+		echo "ir-figures-bad: refused as expected"; \
+	else \
+		echo "ir-figures-bad: the unreadable drop line was not refused"; exit 1; \
+	fi
+
+handoff-check-grade900: handoff-grade900 handoff-ir-grade900
 	$(MAKE) handoff-check $(GRADE900_HANDOFF_ARGS) HANDOFF_SIGNOFF_REPORT=$(GRADE900_SIGNOFF)/report.json \
 	  HANDOFF_CHECK_DIR=$(GRADE900_DIR)/handoff_check HANDOFF_SPARE_MAP=$(GRADE900_HANDOFF_DIR)/cottbus_dpr.spare_map.csv \
 	  HANDOFF_VT_NETLISTS="$(GRADE900_SYNTH_DIR)/cottbus_dpr.v $(GRADE900_FINAL_DIR)/final.v $(GRADE900_HANDOFF_DIR)/cottbus_dpr.v"
