@@ -95,10 +95,16 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 60
 set hold_margin 10
 
+# Least distance of a clock buffer from the end of its row segment, um, or none
+set clock_buffer_row_end_keepout {}
+
 # Timing repair
 # Setup is repaired to a margin, so that the slack left after the tree does not hang on
 # where a repair that only mends misses happens to stop.
 set setup_margin 40
+
+# The routed repair runs on any miss, and where hold falls under this floor, in ps
+set eco_hold_floor 0.0
 
 # Detailed routing starts only if setup at SS on the repaired global routes misses by
 # no more than this share of the core period.

@@ -174,6 +174,58 @@ foreach entry $macro_clocks {
 global_connect
 detailed_placement
 
+# Move clock buffers off the ends of row segments where the part asks for it
+# The end of a row segment, by a macro or the core edge, is fed by the supply straps from
+# one side only. A clock buffer there, which switches every cycle, makes the deepest
+# drop of its rail, so it is moved at least the keep-out from either end, or to the
+# middle of a segment too short for that. The root stays by the clock pin.
+if {$clock_buffer_row_end_keepout ne ""} {
+    set keepout [expr {round($clock_buffer_row_end_keepout * $dbu)}]
+    set rows_by_y {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        dict lappend rows_by_y [$row_box yMin] [list [$row_box xMin] [$row_box xMax]]
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set input_net [[$inst findITerm A] getNet]
+        if {$input_net ne "NULL" && [llength [$input_net getBTerms]] > 0} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {![dict exists $rows_by_y [$box yMin]]} {
+            continue
+        }
+        foreach segment [dict get $rows_by_y [$box yMin]] {
+            lassign $segment row_start row_end
+            if {[$box xMin] < $row_start || [$box xMax] > $row_end} {
+                continue
+            }
+            set width [$master getWidth]
+            if {$row_end - $row_start < 2 * $keepout + $width} {
+                set x [expr {($row_start + $row_end - $width) / 2}]
+            } else {
+                set x [expr {min(max([$box xMin], $row_start + $keepout), $row_end - $keepout - $width)}]
+            }
+            if {abs($x - [$box xMin]) > 0 && ([$box xMin] < $row_start + $keepout || [$box xMax] > $row_end - $keepout)} {
+                $inst setLocation $x [$box yMin]
+                incr moved
+            }
+            break
+        }
+    }
+    puts "clock: $moved clock buffers moved off the ends of their row segments"
+    detailed_placement
+}
+
 # Rule the whole trunk
 # The builder rules only its upper levels, so every clock net whose loads are all buffer
 # inputs gets the rule, below the clock gates too.

@@ -19,13 +19,13 @@ read_mode_constraints
 source $root_dir/flow/congestion.tcl
 report_scene_timing eco_before
 
-# Repair setup, hold and limits where any fails
+# Repair setup, hold and limits where any fails, or hold falls under the part's floor
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 set limit_count [electrical_violations]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" \
     $setup_slack $hold_slack $limit_count]
-if {$setup_slack < 0 || $hold_slack < 0 || $limit_count > 0} {
+if {$setup_slack < 0 || $hold_slack < $eco_hold_floor || $limit_count > 0} {
     set violations [repair_routed eco]
     if {$violations > 0} {
         error "eco: $violations violations left by the router, see $report_dir/eco_drc.rpt"
