@@ -398,25 +398,25 @@ release 1.3's:
      - ``clk`` registers, nominal late arrival (ps)
      - Timing view's ``clk`` latency, min and max (ps)
    * - SS
-     - 213.0
-     - 219.1
-     - 213.0 to 237.7
-     - 179.5, 228.5
+     - 214.5
+     - 222.0
+     - 214.3 to 239.3
+     - 181.5, 233.9
    * - TT
-     - 162.1
-     - 166.5
-     - 158.1 to 183.1
-     - 135.7, 179.5
+     - 163.4
+     - 169.3
+     - 160.4 to 185.0
+     - 138.3, 184.6
    * - FF
-     - 133.8
-     - 137.1
-     - 127.3 to 153.6
-     - 111.1, 152.5
+     - 135.0
+     - 139.9
+     - 129.7 to 155.4
+     - 113.6, 157.3
 
-The figures are taken as in the table of `Clock latency`_, from the grade's hand-off
-constraints, its clock check and its timing views. Skew at the registers is 24.7 ps on
-``clk`` and 5.3 ps on ``reg_clk`` at SS. The block's port registers lie within 8.6 ps
-of the mean at every corner, and the SRAM clock pins see 235 to 244 ps at SS.
+The figures are taken as in the table of `Clock latency`_, from the grade's sign-off,
+its clock check and its timing views. Skew at the registers is 25.0 ps on ``clk`` and
+6.4 ps on ``reg_clk`` at SS. The block's port registers lie within 8.8 ps of the mean
+at every corner, and the SRAM clock pins see 234 to 249 ps at SS.
 
 Ports
 ~~~~~
@@ -426,7 +426,7 @@ mean clock arrival: pixel inputs 500 ps and outputs 600 ps on ``clk``, register 
 inputs 1.1 ns and outputs 1.2 ns on ``reg_clk``. With the shorter period, the block
 keeps less inside: 611 ps after a pixel input's budget and 511 ps after a pixel
 output's, before uncertainty, and 1.122 ns and 1.022 ns on the register port. At
-sign-off the pixel outputs keep 181.3 ps of setup at SS.
+sign-off the pixel outputs keep 179.9 ps of setup at SS.
 
 Software
 ~~~~~~~~
@@ -457,27 +457,27 @@ Supply and power
      - 3.375 and 5.625 mW
    * - Block power on the workload, TT
      - 56.35 mW
-     - 63.55 mW
+     - 63.71 mW
    * - Standard-cell leakage at TT
      - 11.51 uW
-     - 9.72 uW
+     - 9.89 uW
    * - Static IR drop inside the block
      - 1.23%
-     - 1.79% (VDD), 1.39% (VSS)
+     - 1.39% (VSS), 1.34% (VDD)
 
 The macros' leakage (902.3 uW at TT in their views) is the same in both parts. The
-grade's VDD peak lies at a clock leaf buffer at the end of a row segment below the
-second line buffer, so the SoC's share of the 2% budget is 0.21% (1.5 mV) there.
+grade's deepest drop is at a macro, so the SoC's share of the 2% budget is 0.61%
+(4.2 mV of the 0.7 V supply) for the grade.
 
 Spare cells and Vt
 ~~~~~~~~~~~~~~~~~~
 
 The grade holds 34 clusters of the same mix as release 1.2 (408 gates and 68 flops,
-with 136 tie cells), placed by release 1.2's rules: every register lies within 27.6 um
+with 136 tie cells), placed by release 1.2's rules: every register lies within 27.7 um
 of a cluster holding every kind. None is used. Its revision group reads 0x03. Of its
-39,005 logic cells, 37,206 are RVT (95.4%) and 1,799 LVT, with no SLVT: 1,283 on the clock
-network (tree buffers, clock gates, divider), 498 on the late paths and 18 tie cells. A leakage-recovery stage took 2,758
-LVT cells back to RVT after timing closure.
+40,109 logic cells, 38,348 are RVT (95.6%) and 1,761 LVT, with no SLVT: 1,283 on the
+clock network (tree buffers, clock gates, divider), 460 on the late paths and 18 tie
+cells. A leakage-recovery stage took 4,760 LVT cells back to RVT after timing closure.
 
 What was not checked
 --------------------

@@ -900,8 +900,19 @@ Hold
 
 More LVT cells make short paths faster. Hold is repaired in both modes at SS and FF,
 with the flow's 10 ps margin, by RVT buffers, never SLVT; the kit's delay cells are
-fractional sizes, which the platform bars. The worst hold of each mode at FF is
-recorded.
+fractional sizes, which the platform bars. Extraction reads some hold paths a few ps
+shorter than the global-route estimate, so for the grade the routed repair also runs
+where hold at FF is under that margin. The worst hold of each mode at FF is recorded.
+
+Clock buffers and the supply
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rails of a row segment reach the grid through the M5 straps that cross it, every
+5.4 um. At the end of a segment, by a macro or the core edge, the next strap lies
+beyond the row, so the rail there is fed from one side only. A clock buffer switches
+every cycle and draws the largest average current of any cell, so in the grade the
+tree stage moves every clock buffer but the root at least one strap pitch from either
+end of its segment, or to the middle of a shorter one.
 
 Spares and revision group
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@ The 900 MHz grade
 
 The 900 MHz grade is release 1.3's function synthesized, placed, clocked and routed
 again for a 1.111 ns ``clk`` on release 1.3's footprint (Plan, 900 MHz grade). The flow
-of commit 641d408 ran it under ``build/grade900``, and the sign-off of
+of commit c56199a ran it under ``build/grade900``, and the sign-off of
 ``signoff/cottbus_dpr_900.toml`` below is on that layout. The stages give the same
 layout byte for byte when they run again.
 
@@ -101,17 +101,19 @@ The synthesis of release 1.3's RTL against the grade's constraints has 34,934 ce
 (release 1.3's synthesis 33,162), 26% of them LVT, and starts at 54.97% of the fixed
 core (5,821.6 um2 of cells with the flops counted as scan flops, 6,320.2 um2 of macros),
 inside the 54 +- 1% band. The synthesis reports the ``reg_clk_phase`` output path as its
-latest, 53 ps short by its own estimate of the layout; in the layout that path has
-181 ps in hand, since the budget counts from the mean clock arrival.
+latest, 53 ps short by its own estimate of the layout; in the layout every output
+keeps at least 179.9 ps, since the budget counts from the mean clock arrival.
 
 Placement repaired setup with threshold swaps, sizing and pin swaps only. Every stage
-of the attempt kept setup at SS above 0:
+of the attempt kept setup at SS above 0. The figures are those of the recorded run,
+with the two changes of the next section in place (setup in ``func`` at SS, hold at FF,
+both modes alike at FF):
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Setup ``func`` SS (ps)
+     - Setup SS (ps)
      - Hold FF (ps)
      - Cells with macros (um2)
      - Overflow
@@ -129,57 +131,83 @@ of the attempt kept setup at SS above 0:
      - +114.5
      - -2.4
      -
-     - 1 track on 1 edge (routed with congestion allowed)
+     - routed with congestion allowed
    * - Clock tree, before the repair
      - +93.1
-     - -28.7
+     - -28.8
      -
      -
    * - Clock tree, repaired
-     - +52.8
+     - +93.1
      - +10.0
      -
      -
    * - Global route, before the repair
-     - +49.1
-     - -12.2
+     - +90.6
+     - -7.8
      -
      -
    * - Global route, repaired
-     - +70.9
-     - +10.0
+     - +90.6
+     - +10.1
      -
-     - 1 track on 1 M6 edge, see below
+     - 0
    * - Detailed route, extracted
-     - +67.8
-     - +9.4
-     - 12,629
+     - +97.7
+     - +5.1
+     - 12,656
      - 0 router violations
-   * - Routed repair
-     - +67.8 (nothing to repair)
-     - +9.4
-     - 12,629
-     -
+   * - Routed repair (hold to 10 ps)
+     - +98.8
+     - +12.9
+     - 12,720
+     - 0 router violations
 
 Placement runs with ideal clocks, so hold before the tree is not judged. Hold is
-repaired at the tree and on the global routes in both modes at SS and FF; the final
-layout holds 2,057 hold buffers (release 1.3 1,958), all ``BUFx2`` and ``BUFx4`` RVT,
-and no delay cell or SLVT cell. The global route
-left one M6 edge one track over its adjusted capacity, in the band kept free over the
-odd shading table, where the edge still had free tracks; the detailed route finished
-with no violation. The shading multiply and the cost adders, the causes of the
-distance, closed by synthesis at the grade's period and the placement repair, so the
-attempt met the bar and no second attempt or RTL change was needed.
+repaired at the tree, on the global routes and on the routed design, in both modes at
+SS and FF, by RVT buffers only. The shading multiply and the cost adders, the causes of
+the distance, closed by synthesis at the grade's period and the placement repair, so
+the attempt met the bar and no second attempt or RTL change was needed.
 
 ::
 
     timing: place_before_repair func SS setup WNS 62.0 TNS 0.0, hold WNS 13.0 TNS 0.0 ps
     timing: place func SS setup WNS 117.4 TNS 0.0, hold WNS 22.2 TNS 0.0 ps
     placement: func SS setup 117.4 ps against the floor of 0.0 ps
-    timing: grt func SS setup WNS 70.9 TNS 0.0, hold WNS 34.1 TNS 0.0 ps
+    timing: grt func SS setup WNS 90.6 TNS 0.0, hold WNS 24.9 TNS 0.0 ps
     routing: 0 violations left by the router
-    timing: route func SS setup WNS 67.8 TNS 0.0, hold WNS 34.3 TNS 0.0 ps
-    eco: nothing to repair, the routed design is written again unchanged
+    timing: route func FF setup WNS 334.8 TNS 0.0, hold WNS 5.1 TNS 0.0 ps
+    eco: setup 97.7 ps, hold 5.1 ps, 0 slew, capacitance or fanout violations
+    repair: 1824 nets touched, 828 cells added
+    timing: eco func FF setup WNS 336.1 TNS 0.0, hold WNS 12.9 TNS 0.0 ps
+
+Two changes after the first routed run
+--------------------------------------
+
+The first run of the attempt, with the flow of commit 641d408, routed and passed
+sign-off (setup +30.2 ps, hold +8.8 ps, 63.55 mW), but its VDD drop was 1.79%
+(12.5 mV) at ``clkbuf_leaf_22_clk``, against 1.39% on VSS, which scales from release
+1.3's 1.23% as the Plan expected. That ``BUFx16f`` leaf buffer sat at the east end of a
+row segment in the channel between the first two line buffers, at (115.3, 71.0) um.
+The M1 and M2 rails of a segment reach the grid only through the M5 straps that cross
+it, every 5.4 um, and the strap beyond the segment's end lies over the next macro, so
+that end is fed from one side only. The buffer switches every cycle, and 11 rail nodes
+around it lay beyond 1.5%. The next-deepest VDD nodes were also leaf buffers at segment
+ends. The SoC would have had 0.21% of the budget left there.
+
+The clock tree stage now moves every clock buffer but the root at least one M5 strap
+pitch (5.4 um) from either end of its row segment, or to the middle of a shorter one,
+so that a strap feeds it from each side (a grade setting, ``clock_buffer_row_end_keepout``).
+It moved 29 buffers. In that run (``signoff run --only ir,slack,power``) the VDD drop
+fell to 1.34%, at a macro, and VSS stayed at 1.39%.
+
+The same run left one scan input path at FF with 5.1 ps of hold after extraction,
+against the 10 ps that the global-route repair aimed at, and sign-off read +5.0 ps. The
+routed repair now also runs where hold is under the flow's 10 ps margin (a grade
+setting, ``eco_hold_floor``), and added 828 hold buffers on 1,824 touched nets, routed
+with no violation. Sign-off hold is +15.0 ps in both modes. The final layout holds
+3,052 hold buffers (release 1.3 1,958), all ``BUFx2`` and ``BUFx4`` RVT; the kit's delay
+cells are barred.
 
 Leakage recovery
 ----------------
@@ -189,14 +217,14 @@ footprint in rounds, keeping 25 ps of setup slack at SS through every cell:
 
 ::
 
-    recovery: 3256 LVT cells may go to RVT, 1283 on the clock network stay
-    recovery: guard 200 ps, 374 cells to RVT, 0 taken back, setup WNS 67.8 ps
-    recovery: guard 100 ps, 1259 cells to RVT, 0 taken back, setup WNS 67.8 ps
-    recovery: guard 50 ps, 769 cells to RVT, 0 taken back, setup WNS 29.0 ps
-    recovery: guard 25 ps, 257 cells to RVT, 33 taken back, setup WNS 26.8 ps
-    recovery: guard 10 ps, 92 cells to RVT, 90 taken back, setup WNS 25.1 ps
-    recovery: guard 0 ps, 7 cells to RVT, 143 taken back, setup WNS 25.1 ps
-    recovery: 2758 cells to RVT, 498 LVT cells kept
+    recovery: 5220 LVT cells may go to RVT, 1283 on the clock network stay
+    recovery: guard 200 ps, 1162 cells to RVT, 0 taken back, setup WNS 98.8 ps
+    recovery: guard 100 ps, 2358 cells to RVT, 0 taken back, setup WNS 74.4 ps
+    recovery: guard 50 ps, 837 cells to RVT, 0 taken back, setup WNS 34.2 ps
+    recovery: guard 25 ps, 284 cells to RVT, 33 taken back, setup WNS 25.3 ps
+    recovery: guard 10 ps, 109 cells to RVT, 73 taken back, setup WNS 25.2 ps
+    recovery: guard 0 ps, 10 cells to RVT, 122 taken back, setup WNS 25.2 ps
+    recovery: 4760 cells to RVT, 460 LVT cells kept
 
 Leakage is that of the standard cells at TT (``scripts/leakage_report.tcl``); the
 macros add 902.3 uW to every figure.
@@ -217,28 +245,28 @@ macros add 902.3 uW to every figure.
      - 0
      - 11.51
    * - Grade, routed, before recovery
-     - 38,364
-     - 33,807 (88.1%)
-     - 4,557
+     - 39,468
+     - 32,947 (83.5%)
+     - 6,521
      - 0
-     - 11.46
+     - 13.59
    * - Grade, after recovery
-     - 38,364
-     - 36,565 (95.3%)
-     - 1,799
+     - 39,468
+     - 37,707 (95.5%)
+     - 1,761
      - 0
-     - 9.65
+     - 9.82
    * - Grade, final (with spares)
-     - 39,005
-     - 37,206 (95.4%)
-     - 1,799
+     - 40,109
+     - 38,348 (95.6%)
+     - 1,761
      - 0
-     - 9.72
+     - 9.89
 
 The LVT cells left are the 1,283 of the clock network (tree buffers, clock gates and
-the divider), 498 cells of the late paths, and 18 tie cells, which the stage does not take, since it swaps plain core cells
-only. Setup at SS went from +67.8 to +25.1 ps in
-the stage's reading, and hold at FF stayed at +9.4 ps.
+the divider), 460 cells of the late paths, and 18 tie cells, which the stage does not
+take, since it swaps plain core cells only. Setup at SS went from +98.8 to +25.2 ps in
+the stage's reading, and hold at FF from +12.9 to +15.2 ps.
 
 Spares and revision group
 -------------------------
@@ -246,15 +274,16 @@ Spares and revision group
 The spare stage of release 1.2 ran on the recovered layout with the grade's settings:
 34 clusters (two of them placed for registers that the 21 squares' clusters left out
 of reach), 612 spare and tie cells and the 29 cells of the revision group at 0x03, 641
-cells added, 179 nets routed, 0 router violations. The worst reach is 27.6 um
-(``u_disparity.right_upper[159]`` to ``c18``), and 68 spare flops are on no chain and no
-clock. Setup at SS read +24.9 ps after the stage.
+cells added, 179 nets routed, 0 router violations. The worst reach is 27.7 um
+(``u_disparity.right_upper[159]`` to ``c18``), and the 68 spare flops are on no chain and
+no clock. Setup at SS read +25.2 ps after the stage.
 
 Sign-off
 --------
 
 ``signoff run signoff/cottbus_dpr_900.toml``: SIGNOFF PASS, 29 checks (antenna,
-rebuilt, levels and faults not applicable). In ps:
+rebuilt, levels and faults not applicable). Worst slack of each mode and corner, ports
+included, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -266,29 +295,33 @@ rebuilt, levels and faults not applicable). In ps:
    * - ``func``
      - SS
      - +30.2
-     - +36.7
+     - +38.0
    * - ``func``
      - TT
-     - +363.2
-     - +21.5
+     - +272.6
+     - +24.2
    * - ``func``
      - FF
-     - +459.5
-     - +8.8
+     - +325.3
+     - +15.0
    * - ``shift``
      - SS
-     - +6,862.1
-     - +36.7
+     - +6,907.9
+     - +38.0
+   * - ``shift``
+     - TT
+     - +7,092.7
+     - +24.2
    * - ``shift``
      - FF
-     - +7,161.6
-     - +8.8
+     - +7,189.9
+     - +15.0
 
-The worst setup paths (``make worst-paths-grade900``) lie between +30.2 and +32.7 ps
-and are the reconstruction filter's sums and the disparity search's deltas, 18 to 21
-cells with 3 to 19 ps of wire. The worst hold path at FF in both modes is the scan
-input of ``u_reconstruction.g_pixel[0].u_filter.coarse_columns[9]``. Pixel outputs
-keep 181.3 ps of setup at SS (``pix_out_eof``).
+The worst setup paths (``make worst-paths-grade900``) lie between +30.2 and +34.0 ps:
+the shading multiply (``pixels5`` to ``shaded6``, 18 cells), the disparity search's SAD
+and cost adders, and the stream control's blend into the reconstruction, with 2 to 28 ps
+of wire. The worst hold paths at FF, +15.0 ps in both modes, are scan inputs. The pixel
+outputs keep 179.9 ps of setup at SS (``pix_out_eof``).
 
 .. list-table::
    :header-rows: 1
@@ -300,60 +333,57 @@ keep 181.3 ps of setup at SS (``pix_out_eof``).
      - Mean arrival at sign-off (ps)
    * - ``clk``
      - SS
-     - 213.0 to 237.7
-     - 24.7
-     - 213.0
+     - 214.3 to 239.3
+     - 25.0
+     - 214.5
    * - ``reg_clk``
      - SS
-     - 225.4 to 230.7
-     - 5.3
-     - 219.1
+     - 227.1 to 233.5
+     - 6.4
+     - 222.0
    * - ``clk``
      - FF
-     - 127.3 to 153.6
-     - 26.3
-     - 133.8
+     - 129.7 to 155.4
+     - 25.7
+     - 135.0
    * - ``reg_clk``
      - FF
-     - 139.2 to 144.3
-     - 5.1
-     - 137.1
+     - 141.2 to 147.3
+     - 6.1
+     - 139.9
 
 Insertion delay is within 350 ps on ``clk`` and 420 ps on ``reg_clk``, and skew within
-80 ps. The mean arrivals are those of the hand-off constraints, midway between early
-and late with the derate; the register ranges come from the own clock check, with the
-derates removed.
+80 ps. The mean arrivals are sign-off's (midway between early and late, with the
+derate; ``clk`` as timed in shift mode, where every register is on it); the register
+ranges come from the own clock check, with the derates removed. The port registers
+lie within 8.8 ps of the mean, and the SRAM clock pins see 234 to 249 ps at SS.
 
-Power on the workload at TT is 63.55 mW (release 1.3 56.35 mW), of which 46.0 mW is the
-macros' scaled figure. Static IR drop is 1.79% on VDD (12.5 mV) and 1.39% on VSS, within
-2%. VSS scales from release 1.3's 1.23% as planned. The VDD peak is at
-``clkbuf_leaf_22_clk``, a ``BUFx16f`` leaf buffer at (115.3, 71.0) um at the end of a row
-segment below the second line buffer, where the rail is fed from one side; 11 rail
-nodes there lie beyond 1.5%. Release 1.3 had its worst VDD node at a macro, 1.18%.
-
-Cell area at sign-off is 6,271.1 um2, wire 214,240 um, and final utilization 57.0% of
-the core (58% with the spares in the stage's report). The floorplan check passes the
-starting 54.97%.
+Power on the workload at TT is 63.71 mW (release 1.3 56.35 mW), of which 46.0 mW is the
+macros' scaled figure. Static IR drop is 1.34% on VDD (9.3 mV) and 1.39% on VSS
+(9.8 mV), both at macros, within 2%. Cell area at sign-off is 6,361.9 um2, wire
+218,575 um, and utilization 57.9% with the macros (own script 57.4%). The floorplan
+check passes the starting 54.97%.
 
 Own checks and hand-off
 -----------------------
 
 ``make own-checks-grade900``: Vt mix of the synthesis (74.0% RVT) and of the layout
-(95.4% RVT, no SLVT), scan shift of all 8 chains (935 and 936 flops), clock check (68
+(95.6% RVT, no SLVT), scan shift of all 8 chains (935 and 936 flops), clock check (68
 tied spare flops accepted), clock wires, utilization, floorplan and scan plan with the
 spare map, and the spare check at 0x03 pass. ``make spare-check-grade900-bad`` refuses
 the layout against 0x02. ``make handoff-check-grade900`` passes on the grade's views:
-the constraints as read equal sign-off's, 12 timing figures agree within 1 ps (the 12
-of shift mode cannot be read in OpenSTA, as in every release), the LEF has every pin on
-its planned edge and layer, 66 Liberty arcs agree with the routed timing within 1 ps,
-and the three netlists hold no SLVT cell. ``make handoff-ir-grade900`` adds the IR
-drop figures of the sign-off to the views.
+the constraints as read equal sign-off's, the timing figures agree with sign-off within
+1 ps (those of shift mode cannot be read in OpenSTA, as in every release), the LEF has
+every pin on its planned edge and layer, the Liberty arcs agree with the routed timing
+within 1 ps, and the three netlists hold no SLVT cell. ``make handoff-ir-grade900`` adds
+the IR drop figures of the sign-off to the views.
 
 What was not checked
 --------------------
 
 Only one attempt ran, so the later steps of the closing order (placement of the cones,
-the clock gates' enables, the ``clk`` to ``reg_clk`` paths) were not tried. The VDD
-drop peak at the leaf buffer was left as it is, within the limit. As for every release,
+the clock gates' enables, the ``clk`` to ``reg_clk`` paths) were not tried. The hold
+top-up pads every endpoint under 10 ps, so it added more buffers than the misses alone
+would need; a smaller floor was not tried. As for every release,
 crosstalk, electromigration, glitch power and antennas were not checked, and the SRAM
 views are typical only.

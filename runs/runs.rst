@@ -171,12 +171,21 @@ gives each mode.
      -
      -
      - 12,397 with macros
-   * - `900 MHz grade <14_grade900.rst>`_, attempt 1, release 1.4
+   * - `900 MHz grade <14_grade900.rst>`_, attempt 1, first run
      - 641d408
-     - placed +117.4, global route +70.9, routed +67.8; leakage recovery, spares; SIGNOFF PASS of the grade's configuration
+     - placed +117.4, global route +70.9, routed +67.8; leakage recovery, spares; SIGNOFF PASS, but VDD drop 1.79% at a leaf buffer at a row end
      - +30.2
      - 0
      - func +8.8, shift +8.8
      - 1 track on 1 M6 edge over the adjusted capacity, free tracks left
      - 0
      - 12,701 with macros; 95.4% RVT after recovery (88.1% before)
+   * - `900 MHz grade <14_grade900.rst>`_, attempt 1 with clock buffers off row ends and hold topped up, release 1.4
+     - c56199a
+     - placed +117.4, global route +90.6, routed +97.7 (hold repaired from +5.1 to +12.9); leakage recovery, spares; SIGNOFF PASS, VDD drop 1.34%
+     - +30.2
+     - 0
+     - func +15.0, shift +15.0
+     - 0
+     - 0
+     - 12,792 with macros; 95.6% RVT after recovery (83.5% before)

@@ -15,18 +15,18 @@ cottbus_dpr,timed_endpoints,33532
 cottbus_dpr,wire_length_um,202289
 cottbus_dpr_900,bench_latency_excess_cycles,31
 cottbus_dpr_900,bench_pixels_per_kcycle,2000
-cottbus_dpr_900,cell_area_um2,6271.12
+cottbus_dpr_900,cell_area_um2,6361.9
 cottbus_dpr_900,core_area_um2,22088.3
 cottbus_dpr_900,die_area_um2,23474
 cottbus_dpr_900,excepted_endpoints,0
 cottbus_dpr_900,exceptions,2
-cottbus_dpr_900,hold_slack_ns,0.008812
+cottbus_dpr_900,hold_slack_ns,0.015013
 cottbus_dpr_900,period_ns,1.111
-cottbus_dpr_900,power_mw,63.553
-cottbus_dpr_900,setup_slack_ns,0.030159
+cottbus_dpr_900,power_mw,63.7054
+cottbus_dpr_900,setup_slack_ns,0.030153
 cottbus_dpr_900,synth_cells,34927
 cottbus_dpr_900,timed_endpoints,33736
-cottbus_dpr_900,wire_length_um,214239
+cottbus_dpr_900,wire_length_um,218575
 cottbus_dpr_eco1,bench_latency_excess_cycles,31
 cottbus_dpr_eco1,bench_pixels_per_kcycle,2000
 cottbus_dpr_eco1,cell_area_um2,6009.1
