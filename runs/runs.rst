@@ -189,3 +189,12 @@ gives each mode.
      - 0
      - 0
      - 12,792 with macros; 95.6% RVT after recovery (83.5% before)
+   * - Clean-checkout ``make signoff``, `release 1.4 <../doc/release_1.4.rst>`_
+     - d2c0b7a
+     - SIGNOFF PASS for all five configurations, DEF record of releases 1.0 to 1.3 equal, own and hand-off checks pass; the grade's ``--release`` PASS
+     - +30.2 (grade), +107.3 (release 1.3)
+     - 0
+     - func +15.0, shift +15.0 (grade)
+     - 0
+     - 0
+     - 12,792 with macros (grade)

@@ -7,33 +7,65 @@ measures the disparity between the halves of every Bayer quad with a running SAD
 17 candidates, and sends demosaic summed pixels in which defocused quads are smoothed
 by a guided filter, and counts the defocused quads of every frame for autofocus
 firmware. It is implemented in ASAP7 with the RVT and LVT libraries only (no SLVT) at
-800 MHz, as one flat block of about 33,000 cells and seven SRAM macros.
+800 MHz, and as a 900 MHz grade on the same footprint, as one flat block of about
+33,000 to 35,000 cells and seven SRAM macros.
 
 ![routed layout](runs/final.png)
 
-**Status: signed off, release 1.3.** Release 1.3 is release 1.2 with ECO 2, a
-count-ready flag in `STATUS` bit 3 and `ID` 0x44505203, made in the metal and via
-layers alone from release 1.2's spare cells and revision group, on release 1.2's
-routed database: no cell added, removed, moved or resized, fill included
-(`runs/13_eco2.rst`). `make signoff` from a clean checkout of commit cbd0d4c (tagged
-`v1.3`) rebuilds release 1.0, applies ECO 1 (release 1.1), runs the spare stage
-(release 1.2) and ECO 2, and ends in SIGNOFF PASS for all four configurations
-(`signoff/cottbus_dpr.toml`, `signoff/cottbus_dpr_eco1.toml`,
-`signoff/cottbus_dpr_spares.toml`, `signoff/cottbus_dpr_eco2.toml`) with every own
-check passing on every layout, in 87 minutes, and `signoff run
-signoff/cottbus_dpr_eco2.toml --release` passes on that layout. The release note is
-`doc/release_1.3.rst`. Releases 1.2
-(commit 3305e97, `v1.2`), 1.1 (commit 02a9644, `v1.1`) and 1.0 (commit b4d87c9, `v1.0`)
-are still built and signed off by the same `make signoff`; the RTL and bench are locked
-at release 1.0, and ECOs 1 and 2 live as patches in `eco/`. No sign-off item is
-pending; the known misses of the tests are listed below the targets.
+**Status: signed off, release 1.4.** Release 1.4 is the 900 MHz grade: release 1.3's
+function laid out again for a 900 MHz `clk` and a 450 MHz register port, on release
+1.3's outline, ports, pins, pin order and supply straps (`runs/14_grade900.rst`).
+Release 1.3 stays the 800 MHz part. `make signoff` from a clean checkout of commit
+d2c0b7a (tagged `v1.4`) rebuilds release 1.0, applies ECO 1 (release 1.1), runs the
+spare stage (release 1.2) and ECO 2 (release 1.3), checks their four routed DEFs
+against the committed record `runs/release_defs.txt` (equal byte for byte), builds the
+grade, and ends in SIGNOFF PASS for all five configurations (`signoff/cottbus_dpr.toml`,
+`signoff/cottbus_dpr_eco1.toml`, `signoff/cottbus_dpr_spares.toml`,
+`signoff/cottbus_dpr_eco2.toml`, `signoff/cottbus_dpr_900.toml`) with every own check
+passing on every layout, in 124 minutes, and `signoff run
+signoff/cottbus_dpr_900.toml --release` passes on the grade's layout. The release note
+is `doc/release_1.4.rst`. Releases 1.3 (commit cbd0d4c, `v1.3`), 1.2 (commit 3305e97,
+`v1.2`), 1.1 (commit 02a9644, `v1.1`) and 1.0 (commit b4d87c9, `v1.0`) are still built
+unchanged and signed off by the same `make signoff`; the RTL and bench are locked at
+release 1.0, and ECOs 1 and 2 live as patches in `eco/`. No sign-off item is pending;
+the known misses of the tests are listed below the targets.
 
 ## Targets
 
+### 900 MHz grade (release 1.4)
+
+Figures of the grade, from the clean-checkout `make signoff` of commit d2c0b7a, whose
+grade layout is byte for byte that of the development run in `runs/14_grade900.rst`.
+
+| Target | Specification | Measured | From | Status |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV | 1.111 ns, setup uncertainty 35 ps | setup slack +30.2 ps (func SS); release 1.3's layout timed so: -31.7 ps | sign-off `slack`; distance report | met |
+| Hold at FF | uncertainty 8 ps | +15.0 ps in func and in shift; hold buffers RVT | sign-off `slack` | met |
+| Register clock | core / 2 | 450 MHz, edges 2.222 ns apart from reset | constraints, bench `reset` | met |
+| Insertion delay | 350 ps (clk), 420 ps (reg_clk) | 239.3 ps on clk, 233.5 ps on reg_clk (SS); mean arrival of clk 214.5 ps at SS, 135.0 ps at FF | own clock script, sign-off `clocks` | met |
+| Skew | 80 ps | 25.0 ps clk, 6.4 ps reg_clk (SS); 24.7 ps (sign-off) | own clock script, sign-off `clocks` | met |
+| Port registers against mean arrival | 30 ps | 8.8 ps | own clock script | met |
+| Footprint | release 1.3's ports, pins, pin order, outline, M8 and M9 | 0 changes each | sign-off `frozen` | met |
+| Starting utilization | 54 +- 1% of the fixed core | 54.97%; 57.4% routed | floorplan check, utilization script | met |
+| Latency | two lines plus 31 cycles, as release 1.3 | two lines plus 31 cycles, every row | sign-off `goals`, bench `workload` | met |
+| Static IR drop | 2% per rail | 1.39% VSS (9.8 mV), 1.34% VDD, both at macros (1.79% VDD before clock buffers were kept off row ends); macros at 3.375 and 5.625 mW | sign-off `ir` | met (estimate) |
+| Power | | 63.7 mW on the workload at TT | sign-off `power` | estimate |
+| Leakage | recovered after closure | standard cells 9.89 uW at TT (13.59 uW before recovery; release 1.3 11.51 uW) | leakage report | reported |
+| Vt mix | no SLVT, RVT at least 30% | 0 SLVT, 95.6% RVT of 40,109 logic cells (83.5% before recovery) | own Vt script on every netlist | met |
+| Spare cells | every register within 30 um of a cluster holding every kind; `ID[7:0]` 0x03 | 34 clusters, 68 flops, worst reach 27.7 um; 0x03 | own spare check | met |
+| DRC and LVS | kit deck | 0 violations; LVS clean | sign-off `drc`, `lvs` | met |
+| Verification | bench, coverage 90%, mutants 26 of 30 | release 1.3's bench at 1.111 ns; coverage 100% lines, 99.7% branches; mutants 28 of 30 with extra benches, 26 of 30 at a release, 20 of 20 control; equivalence with the grade's synthesis | sign-off | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, spare map, IR figures | built from the grade's layout and read back | own hand-off check | met |
+| Releases 1.0 to 1.3 unchanged | routed DEFs as released | all four equal to `runs/release_defs.txt` | `make def-check` | met |
+
+### 800 MHz part (releases 1.0 to 1.3)
+
 Figures are those of release 1.3, from the clean-checkout `make signoff` of commit
-cbd0d4c; where release 1.1 (commit 02a9644) differs, its figure follows in brackets,
-and release 1.0's (commit b4d87c9) where it differs from both. Release 1.2 (commit
-3305e97) has release 1.3's figures except where a row names it.
+cbd0d4c, and unchanged in that of commit d2c0b7a; where release 1.1 (commit 02a9644)
+differs, its figure follows in brackets, and release 1.0's (commit b4d87c9) where it
+differs from both. Release 1.2 (commit 3305e97) has release 1.3's figures except where
+a row names it.
+
 
 | Target | Specification | Measured | From | Status |
 |---|---|---|---|---|
@@ -57,7 +89,7 @@ and release 1.0's (commit b4d87c9) where it differs from both. Release 1.2 (comm
 | Layers | signals M1 to M7, supply M8 and M9 | no signal wire above M7 | sign-off `routing` | met |
 | Clock wiring | double spacing on the trunk (plan) | 1,124.5 um of trunk on M5 and M6, all at the rule | own clock wire script | met |
 | Static IR drop | 2% per rail | 1.23% (8.6 mV) worst rail, macros at 3 and 5 mW | sign-off `ir` | met (estimate: typical-only SRAM views) |
-| Power | | 56.4 mW on the workload at TT (56.4; 56.3) | sign-off `power` | estimate |
+| Power | | 56.3 mW on the workload at TT (release 1.2 56.4; 56.4; 56.3) | sign-off `power` | estimate |
 | DRC and LVS | kit deck, no class beyond a stock block's | 0 violations; LVS clean | sign-off `drc`, `lvs` | met |
 | Vt mix | no SLVT, RVT at least 30% of logic cells | 0 SLVT, 87.0% RVT, 13.0% LVT of 37,433 logic cells (86.7% of 36,828; 86.6% of 36,536) | own Vt script on every netlist | met |
 | Throughput | at least 1,995 pixels per 1,000 cycles | 2,000 | bench `workload` | met |
@@ -65,6 +97,11 @@ and release 1.0's (commit b4d87c9) where it differs from both. Release 1.2 (comm
 | Verification | bench, coverage 90%, mutants 26 of 30 | bench, gate simulation, coverage and mutants pass in all four configurations; releases 1.1 to 1.3: 28 of 30 with the extra benches, 26 of 30 at a release (release 1.0: 28, and 27 at a release), 20 of 20 control; equivalence proves release 1.2 equal to release 1.1's synthesis and release 1.3 equal to ECO 2's | sign-off `bench`, `gatesim`, `coverage`, `mutants`, `equiv` | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | every view of each release built and read back alone; func timing equal to sign-off's; release 1.2 adds the spare map, release 1.3 the list of used spares | own hand-off check | met |
 | Size | about 50,000 cells (estimate) | 33,122 cells at 17 candidates, the range's top | synthesis | corrected, not padded |
+
+**Final Vt mix (release 1.4, the 900 MHz grade):** 38,348 RVT (95.6%) and 1,761 LVT
+(4.4%) of 40,109 logic cells, no SLVT cell, after leakage recovery took 4,760 LVT cells
+back to RVT; the LVT cells left are the clock network (1,283), 460 cells of the late
+paths and 18 tie cells.
 
 **Final Vt mix (release 1.3):** 32,549 RVT (87.0%) and 4,884 LVT (13.0%) of 37,433
 logic cells, no SLVT cell, as in release 1.2, since ECO 2 adds no cell; the spare, tie
@@ -98,17 +135,22 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's self-checks (release and patched), the sign-off bench with
-mutants of releases 1.0, 1.1 and 1.3 (release 1.2 has release 1.1's bench; its lock is
-read), synthesis, the flow through placement with the
+mutants of releases 1.0, 1.1 and 1.3 (release 1.2 has release 1.1's bench and the grade
+release 1.3's; their lock and design description are read), the check of the grade's
+design description and of period literals, synthesis, the flow through placement with the
 floorplan and scan-plan check, the early sign-off of the placed layout, equivalence of
 the placed netlist with the RTL and the Vt check, and the bad-input runs of the
 project's own checks.
 
 Other targets: `make signoff` (every level to GDS for release 1.0, ECO 1, the spare
-stage and ECO 2, the four sign-off runs, the own checks of every layout, the hand-off
-checks and the worst-path tables), `make eco1` (the patched copy, its synthesis, the
+stage, ECO 2 and the 900 MHz grade, the DEF record of releases 1.0 to 1.3, the five
+sign-off runs, the own checks of every layout, the hand-off checks and the worst-path
+tables), `make eco1` (the patched copy, its synthesis, the
 ECO stage and its picture), `make spares` (the spare stage and its picture), `make
 eco2` (the patched copy, its synthesis, the metal-only stage and its picture),
+`make grade900` (the grade's synthesis, layout, leakage recovery, spares and
+picture), `make own-checks-grade900`, `make handoff-grade900`, `make
+grade900-distance`, `make handoff-ir-grade900`, `make def-check`, `make period-literals`,
 `make own-checks-eco1`, `make own-checks-spares`, `make own-checks-eco2`, `make
 spare-check`, `make spare-check-eco2`, `make handoff-eco1`, `make handoff-spares`,
 `make handoff-eco2`, `make worst-paths-eco1`, `make worst-paths-eco2`, `make routed`,
@@ -129,7 +171,8 @@ Verilator for the testbench, Yosys, Python 3 with NumPy, and the installed `sign
 command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run
 signoff/cottbus_dpr.toml` (release 1.0), `signoff run signoff/cottbus_dpr_eco1.toml`
 (release 1.1), `signoff run signoff/cottbus_dpr_spares.toml` (release 1.2) and `signoff
-run signoff/cottbus_dpr_eco2.toml` (release 1.3) is signed off.
+run signoff/cottbus_dpr_eco2.toml` (release 1.3) and `signoff run
+signoff/cottbus_dpr_900.toml` (release 1.4, the 900 MHz grade) is signed off.
 
 ## Layout of the repository
 
@@ -141,10 +184,11 @@ run signoff/cottbus_dpr_eco2.toml` (release 1.3) is signed off.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/` | generated cases, bad inputs of the own checks, four-state bench |
-| `constraints/` | SDC by mode |
-| `flow/` | platform set-up and layout stages, the ECO, spare and metal-only ECO stages |
+| `grade900/` | the 900 MHz grade's design description (generated) |
+| `constraints/` | SDC by mode, and each part's clock setting |
+| `flow/` | platform set-up and layout stages, the ECO, spare and metal-only ECO stages, the leakage recovery, the grade's settings |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | interface, processing, plan, integration notes, design review |
-| `runs/` | run table and records |
+| `runs/` | run table and records, the record of the released DEFs |
 | `tools/` | everything that names the team's tools |
