@@ -108,6 +108,9 @@ include scripts/eco2_checks.mk
 include eco/eco2/eco2.mk
 include tools/eco2.mk
 
+# Table commands after a frame abandoned inside a row, on release 1.3's RTL
+include tools/table_abandon.mk
+
 # The 900 MHz grade (release 1.4): release 1.3's function laid out again for 900 MHz
 include tools/grade900.mk
 include scripts/grade900_checks.mk
