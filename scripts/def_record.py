@@ -11,6 +11,7 @@ RELEASES = (
     ("1.1", "build/eco1/layout/final.def"),
     ("1.2", "build/spares/layout/final.def"),
     ("1.3", "build/eco2/layout/final.def"),
+    ("1.4", "build/grade900/final/final.def"),
 )
 
 
