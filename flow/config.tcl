@@ -52,9 +52,21 @@ set core_area {2.16 2.16 214.65 106.11}
 set macro_halo 1.08
 set macro_channel 12.0
 set macro_channel_min 10.0
+
+# Orientation of each macro in data-flow order and the space east of it, um. Left empty,
+# every macro is mirrored with an equal channel east of it.
+set macro_orientations {}
+set macro_gaps {}
+
+# Starting utilization of the scan netlist in the core, % and band, and the most that the
+# routed layout may fill with macros, %
+set start_utilization {54.0 1.0}
+set routed_utilization_limit 60
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set pin_pitch 0.864
+# Least centre-to-centre pin pitch of each edge that the Integration notes state, um
+set pin_pitch_stated {south 0.864 west 0.336 east 0.864}
 
 # Power grid
 set supply_layers {M8 M9}
@@ -97,6 +109,11 @@ set hold_margin 10
 
 # Least distance of a clock buffer from the end of its row segment, um, or none
 set clock_buffer_row_end_keepout {}
+
+# Early clock of the SRAM clock pins against the registers' mean arrival at FF, ps, or
+# none, and the skew over registers and macro clock pins that it may make at SS
+set macro_clock_offset {}
+set macro_clock_skew_limit {}
 
 # Timing repair
 # Setup is repaired to a margin, so that the slack left after the tree does not hang on

@@ -165,7 +165,13 @@ foreach entry $macro_clocks {
     [$buffer findITerm A] connect $best
     [$buffer findITerm Y] connect $net
     [$inst findITerm clk] connect $net
-    $buffer setLocation [expr {$pin_x + round(($macro_halo + 0.5) * $dbu)}] $pin_y
+    set macro_box [$inst getBBox]
+    set step [expr {round(($macro_halo + 0.5) * $dbu)}]
+    if {2 * $pin_x > [$macro_box xMin] + [$macro_box xMax]} {
+        $buffer setLocation [expr {$pin_x + $step}] $pin_y
+    } else {
+        $buffer setLocation [expr {$pin_x - $step - [[$buffer getMaster] getWidth]}] $pin_y
+    }
     $buffer setPlacementStatus PLACED
     puts [format "clock: macro %s driven by %s from net %s, tapped by %s %.1f um away" [$inst getName] \
         [$buffer getName] [$best getName] [$best_near getName] [expr {double($best_distance) / $dbu}]]
@@ -173,6 +179,14 @@ foreach entry $macro_clocks {
 }
 global_connect
 detailed_placement
+
+# Schedule the macro clocks early where the part asks for it
+if {$macro_clock_offset ne ""} {
+    set ::clock_tree_built 1
+    estimate_parasitics -placement
+    read_mode_constraints
+    source $root_dir/flow/macro_clocks.tcl
+}
 
 # Move clock buffers off the ends of row segments where the part asks for it
 # The end of a row segment, by a macro or the core edge, is fed by the supply straps from

@@ -82,29 +82,43 @@ proc macro_rank {inst} {
 set macros [lsort -command {apply {{a b} {expr {[macro_rank $a] - [macro_rank $b]}}}} $macros]
 
 # Work out the channel east of each macro
-# Pins sit on the west edge of the macros, so each macro is mirrored and its channel lies east of it.
+# Pins sit on the west edge of the macros, so each macro is mirrored and its channel lies
+# east of it, unless the part sets an orientation and the space east of each macro.
 set macro_widths 0.0
 foreach inst $macros {
     set macro_widths [expr {$macro_widths + double([[$inst getMaster] getWidth]) / $dbu}]
 }
-set channel [expr {min($macro_channel, ($core_width - $macro_widths) / [llength $macros])}]
-if {$channel < $macro_channel_min} {
-    error [format "macro channels of %.2f um are narrower than %.1f um" $channel $macro_channel_min]
+if {[llength $macro_orientations] == 0} {
+    set channel [expr {min($macro_channel, ($core_width - $macro_widths) / [llength $macros])}]
+    if {$channel < $macro_channel_min} {
+        error [format "macro channels of %.2f um are narrower than %.1f um" $channel $macro_channel_min]
+    }
+    set macro_orientations [lrepeat [llength $macros] MY]
+    set macro_gaps [lrepeat [llength $macros] $channel]
+}
+if {[llength $macro_orientations] != [llength $macros] || [llength $macro_gaps] != [llength $macros]} {
+    error "the part sets [llength $macro_orientations] orientations and [llength $macro_gaps] gaps for [llength $macros] macros"
 }
 
 # Place the macros against the north edge
 # Bottom edges go on the M4 track pitch so that the macro pins land on tracks.
 set m4_pitch [expr {double([[$tech findLayer M4] getPitchY]) / $dbu}]
 set x $core_llx
-foreach inst $macros {
+foreach inst $macros orientation $macro_orientations gap $macro_gaps {
     set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
     set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
     set y [expr {floor(($core_ury - $height) / $m4_pitch) * $m4_pitch}]
     set x_snapped [expr {$core_llx + ceil(($x - $core_llx) / $site_width - 1e-6) * $site_width}]
-    place_macro -macro_name [$inst getName] -location [list $x_snapped $y] -orientation MY -exact
+    if {$x_snapped + $width > $core_urx + 1e-6} {
+        error [format "macro %s ends at %.3f um, east of the core" [$inst getName] [expr {$x_snapped + $width}]]
+    }
+    place_macro -macro_name [$inst getName] -location [list $x_snapped $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    puts [format "macro %s at %.3f %.3f MY" [$inst getName] $x_snapped $y]
-    set x [expr {$x_snapped + $width + $channel}]
+    puts [format "macro %s at %.3f %.3f %s" [$inst getName] $x_snapped $y $orientation]
+    set x [expr {$x_snapped + $width + $gap}]
+}
+if {$x > $core_urx + 1e-6} {
+    error [format "the space east of the last macro ends at %.3f um, east of the core" $x]
 }
 
 # Sort ports by name and bit
