@@ -113,8 +113,11 @@ include tools/table_abandon.mk
 
 # The 900 MHz grade (release 1.4): release 1.3's function laid out again for 900 MHz
 include tools/grade900.mk
+include tools/compact.mk
+include scripts/compact_checks.mk
 include scripts/grade900_checks.mk
 include scripts/def_record.mk
+include scripts/hold_classes.mk
 
 # Continuous integration: the bench, coverage and mutants, the flow through placement, equivalence
 # of the placed netlist, the early sign-off of the placed layout and the own checks

@@ -16,6 +16,12 @@ USED_HEADER = ["cluster", "instance", "master", "kind", "function"]
 FROZEN_DIE = (0.0, 0.0, 216.81, 108.27)
 FROZEN_CORE = (2.16, 2.16, 214.65, 106.11)
 
+# Macro orientations as the settings name them, and as DEF does
+DEF_ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
+                    "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
+ORIENTATION_TEXT = {"N": "unrotated is N", "FN": "mirrored about the vertical axis is FN",
+                    "FS": "mirrored about the horizontal axis is FS", "S": "rotated by 180 degrees is S"}
+
 
 class Report:
     def __init__(self):
@@ -36,18 +42,34 @@ def read_settings(path):
     return settings
 
 
+def numbers(settings, name):
+    """Return the numbers of a setting, or None where it is missing or not numeric."""
+    try:
+        return [float(word) for word in settings[name]]
+    except (KeyError, ValueError):
+        return None
+
+
 def read_lef_sizes(paths):
     sizes = {}
     macro_pins = {}
+    sites = {}
     for path in paths:
         master = None
+        site = None
         pin = None
         use = None
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO":
+            # A site is defined on a line of its own; a macro names its site with a semicolon
+            if words[0] == "SITE" and len(words) == 2:
+                site, master = words[1], None
+            elif words[0] == "SIZE" and site:
+                sites[site] = (float(words[1]), float(words[3]))
+                site = None
+            elif words[0] == "MACRO":
                 master = words[1]
                 macro_pins[master] = []
             elif words[0] == "SIZE" and master:
@@ -60,11 +82,11 @@ def read_lef_sizes(paths):
                 macro_pins[master].append((float(words[1]), float(words[3])))
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
-    return sizes, macro_pins
+    return sizes, macro_pins, sites
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "rows": [], "die": None, "units": 1000.0}
+    design = {"components": {}, "pins": {}, "rows": [], "row_sites": [], "die": None, "units": 1000.0}
     section = None
     pin = None
     text = Path(path).read_text()
@@ -83,6 +105,7 @@ def read_def(path):
             count = int(words[7])
             step = float(words[11]) / units
             design["rows"].append((x, y, x + count * step))
+            design["row_sites"].append((x, y, count, step))
         elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
             section = words[0]
         elif words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -115,11 +138,48 @@ def core_box(design):
             max(row[2] for row in rows), max(row[1] for row in rows) + row_height)
 
 
+def same_length(first, second):
+    return round(first * 1000) == round(second * 1000)
+
+
 def same_box(box, frozen):
-    return len(box) == 4 and all(round(a * 1000) == round(b * 1000) for a, b in zip(box, frozen))
+    return len(box) == 4 and all(same_length(a, b) for a, b in zip(box, frozen))
 
 
-def check_settings(report, settings):
+def whole_number(settings, name):
+    values = numbers(settings, name)
+    if values and len(values) == 1 and values[0] == int(values[0]) and values[0] > 0:
+        return int(values[0])
+    return None
+
+
+def make_plan(settings, part, sites):
+    """Return the outline and macro plan of the settings with the part's own lines on top."""
+    merged = dict(settings, **part)
+    plan = {"own_outline": "die_area" in part or "core_area" in part, "grid": None}
+    if plan["own_outline"]:
+        plan["die"] = tuple(numbers(merged, "die_area") or ())
+        plan["core"] = tuple(numbers(merged, "core_area") or ())
+    else:
+        plan["die"], plan["core"] = FROZEN_DIE, FROZEN_CORE
+    if plan["own_outline"] or "core_sites" in merged or "core_rows" in merged:
+        plan["grid"] = (whole_number(merged, "core_sites"), whole_number(merged, "core_rows"))
+    plan["site"] = sites.get(merged.get("site_name", ["?"])[0])
+
+    # Macro orientations and gaps, in data-flow order
+    names = merged.get("macro_orientations", [])
+    plan["orientations"] = [DEF_ORIENTATIONS.get(name, name if name in DEF_ORIENTATIONS.values() else None)
+                            for name in names] or ["FN"] * len(MACRO_ORDER)
+    plan["gaps"] = numbers(merged, "macro_gaps") if names else []
+    plan["channel"] = (numbers(merged, "macro_channel") or [None])[0]
+    plan["channel_min"] = (numbers(merged, "macro_channel_min") or [None])[0]
+    plan["halo"] = (numbers(merged, "macro_halo") or [0.0])[0]
+    utilization = numbers(merged, "start_utilization")
+    plan["utilization"] = tuple(utilization) if utilization and len(utilization) == 2 else None
+    return plan
+
+
+def check_settings(report, settings, plan):
     print("check_floorplan: settings", flush=True)
     bottom = settings.get("signal_bottom_layer", ["?"])[0]
     top = settings.get("signal_top_layer", ["?"])[0]
@@ -131,25 +191,91 @@ def check_settings(report, settings):
                   f"supply on {' '.join(supply)}, pins on {' '.join(settings.get('supply_pin_layer', []))}")
     die = tuple(float(word) for word in settings.get("die_area", []))
     core = tuple(float(word) for word in settings.get("core_area", []))
-    report.result("outline settings", same_box(die, FROZEN_DIE) and same_box(core, FROZEN_CORE),
-                  f"die {die}, core {core}, frozen die {FROZEN_DIE}, core {FROZEN_CORE}")
+    if not plan["own_outline"]:
+        report.result("outline settings", same_box(die, FROZEN_DIE) and same_box(core, FROZEN_CORE),
+                      f"die {die}, core {core}, frozen die {FROZEN_DIE}, core {FROZEN_CORE}")
+    else:
+        # A part's own outline keeps the frozen outline's margin on every side
+        kept = FROZEN_CORE[0] - FROZEN_DIE[0]
+        margins = ()
+        if len(die) == 4 and len(core) == 4:
+            margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
+        sides = " ".join(f"{margin:.3f}" for margin in margins)
+        report.result("outline settings", len(margins) == 4 and all(same_length(margin, kept) for margin in margins),
+                      f"die {die}, core {core} of the part, margins {sides} um, {kept:.2f} um kept on every side")
+        if len(die) == 4:
+            width, height = die[2] - die[0], die[3] - die[1]
+            report.result("aspect settings", height > 0 and 1.0 <= width / height <= 2.0,
+                          f"die {width:.3f} x {height:.3f} um, width {width / height if height > 0 else 0:.3f} times "
+                          f"the height, 1 to 2 with the long side east-west")
+    if plan["grid"] is not None:
+        sites, rows = plan["grid"]
+        site = plan["site"]
+        if None in (sites, rows, site) or len(core) != 4:
+            report.result("core grid settings", False,
+                          f"core_sites {' '.join(settings.get('core_sites', ['unset']))}, core_rows "
+                          f"{' '.join(settings.get('core_rows', ['unset']))}, site {site}: the core is not given "
+                          "in whole sites and rows")
+        else:
+            width, height = core[2] - core[0], core[3] - core[1]
+            report.result("core grid settings",
+                          same_length(width, sites * site[0]) and same_length(height, rows * site[1]),
+                          f"core {width:.3f} x {height:.3f} um, {sites} sites of {site[0]} um by {rows} rows of "
+                          f"{site[1]} um make {sites * site[0]:.3f} x {rows * site[1]:.3f} um")
     report.result("chain count setting", settings.get("scan_chain_count") == ["8"],
                   f"{' '.join(settings.get('scan_chain_count', []))} chains")
     threads = int(settings.get("thread_count", ["0"])[0])
     report.result("threads", 0 < threads <= 8, f"{threads} threads")
 
+    # Macro plan
+    orientations = settings.get("macro_orientations", [])
+    gaps = plan["gaps"]
+    count = len(MACRO_ORDER)
+    readable = None not in plan["orientations"] and len(plan["orientations"]) == count and gaps is not None \
+        and (not orientations or len(gaps) == count) and plan["channel_min"] is not None \
+        and (orientations or plan["channel"] is not None)
+    if orientations:
+        placement = f"orientations {' '.join(orientations)}, gaps {' '.join(settings.get('macro_gaps', []))} um"
+    else:
+        placement = f"every macro FN with an equal channel of at most {plan['channel']} um"
+    report.result("macro plan settings", readable,
+                  f"{placement} for {count} macros, pin-side channels at least {plan['channel_min']} um")
 
-def check_floorplan(report, design, sizes):
+
+def check_floorplan(report, design, sizes, plan):
     print("check_floorplan: floorplan", flush=True)
     die = design["die"]
+    if die is None or not design["rows"]:
+        report.result("outline", False, "the DEF has no DIEAREA or no rows")
+        return
     width, height = die[2] - die[0], die[3] - die[1]
     ratio = width / height
-    report.result("outline", same_box(tuple(die), FROZEN_DIE) and abs(ratio - 2.0) <= 0.02,
-                  f"die {width:.3f} x {height:.3f} um at ({die[0]:.3f}, {die[1]:.3f}), aspect {ratio:.3f}, "
-                  f"frozen {FROZEN_DIE[2]:.3f} x {FROZEN_DIE[3]:.3f} um")
+    if not plan["own_outline"]:
+        report.result("outline", same_box(tuple(die), FROZEN_DIE) and abs(ratio - 2.0) <= 0.02,
+                      f"die {width:.3f} x {height:.3f} um at ({die[0]:.3f}, {die[1]:.3f}), aspect {ratio:.3f}, "
+                      f"frozen {FROZEN_DIE[2]:.3f} x {FROZEN_DIE[3]:.3f} um")
+    else:
+        planned = plan["die"]
+        planned_size = f"{planned[2] - planned[0]:.3f} x {planned[3] - planned[1]:.3f}" if len(planned) == 4 else "?"
+        report.result("outline", same_box(tuple(die), planned) and 1.0 <= ratio <= 2.0,
+                      f"die {width:.3f} x {height:.3f} um at ({die[0]:.3f}, {die[1]:.3f}), aspect {ratio:.3f}, "
+                      f"planned {planned_size} um of the part, aspect 1 to 2")
     x0, y0, x1, y1 = core_box(design)
-    report.result("core", same_box((x0, y0, x1, y1), FROZEN_CORE),
-                  f"core rows span ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}) um, frozen {FROZEN_CORE}")
+    report.result("core", same_box((x0, y0, x1, y1), plan["core"]),
+                  f"core rows span ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}) um, "
+                  f"{'frozen' if not plan['own_outline'] else 'planned'} {plan['core']}")
+    if plan["grid"] is not None:
+        sites, rows = plan["grid"]
+        site = plan["site"] or (0.0, 0.0)
+        counts = sorted({count for _, _, count, _ in design["row_sites"]})
+        steps = sorted({step for _, _, _, step in design["row_sites"]})
+        starts = {round(x * 1000) for x, _, _, _ in design["row_sites"]}
+        heights = {round((b[1] - a[1]) * 1000) for a, b in zip(design["row_sites"], design["row_sites"][1:])}
+        report.result("core grid", len(design["row_sites"]) == rows and counts == [sites] and len(starts) == 1
+                      and len(steps) == 1 and same_length(steps[0], site[0]) and heights == {round(site[1] * 1000)},
+                      f"{len(design['row_sites'])} rows of {'/'.join(str(count) for count in counts)} sites "
+                      f"of {'/'.join(f'{step:.3f}' for step in steps)} um, planned {rows} rows of {sites} sites "
+                      f"of {site[0]:.3f} um, rows {site[1]:.3f} um apart with one west end")
     area = 0.0
     missing = set()
     for master, _ in design["components"].values():
@@ -159,8 +285,13 @@ def check_floorplan(report, design, sizes):
         area += sizes[master][0] * sizes[master][1]
     utilization = 100.0 * area / ((x1 - x0) * (y1 - y0))
     report.result("cell sizes", not missing, f"{len(missing)} masters without a LEF size {sorted(missing)[:5]}")
-    report.result("utilization", abs(utilization - 54.0) <= 1.0,
-                  f"{utilization:.2f} % of the core at the floorplan, target 54 +- 1")
+    if plan["utilization"] is None:
+        report.result("utilization", False, f"{utilization:.2f} % of the core at the floorplan, "
+                      "start_utilization does not give a target and a band")
+    else:
+        target, band = plan["utilization"]
+        report.result("utilization", abs(utilization - target) <= band,
+                      f"{utilization:.2f} % of the core at the floorplan, target {target:g} +- {band:g}")
 
 
 def macro_rank(name):
@@ -170,9 +301,24 @@ def macro_rank(name):
     return None
 
 
-def check_macros(report, design, sizes, macro_pins, halo):
+def pin_edge(x, width, orientation, shapes):
+    """Return the edge that a macro's signal pins sit on, or None, and the pins' spans."""
+    if not shapes or orientation not in ("N", "FN", "S", "FS"):
+        return None, []
+    mirrored = orientation in ("FN", "S")
+    spans = [(x + width - right, x + width - left) if mirrored else (x + left, x + right) for left, right in shapes]
+    if min(low for low, _ in spans) >= x + width - 0.1:
+        return "east", spans
+    if max(high for _, high in spans) <= x + 0.1:
+        return "west", spans
+    return None, spans
+
+
+def check_macros(report, design, sizes, macro_pins, plan):
     print("check_floorplan: macros", flush=True)
     x0, y0, x1, y1 = core_box(design)
+    halo = plan["halo"] - 0.01
+    row_height = min(b[1] - a[1] for a, b in zip(design["rows"], design["rows"][1:]) if b[1] > a[1])
     macros = []
     for name, (master, location) in design["components"].items():
         if master.startswith("fakeram"):
@@ -182,29 +328,76 @@ def check_macros(report, design, sizes, macro_pins, halo):
         report.result("macro placement", False, "a macro is not placed")
         return
     boxes = []
+    placed = []
     for name, master, (x, y, orientation) in macros:
         width, height = sizes[master]
+        if orientation in ("W", "E", "FW", "FE"):
+            width, height = height, width
         boxes.append((x, y, x + width, y + height))
-        report.result(f"orientation {name}", orientation == "FN",
-                      f"{orientation}, mirrored about the vertical axis is FN")
-        pin_x = [x + width - right if orientation == "FN" else x + left
-                 for left, right in macro_pins.get(master, [])]
-        facing_east = bool(pin_x) and min(pin_x) >= x + width - 0.1
-        report.result(f"pins east {name}", facing_east,
-                      f"{len(pin_x)} signal pin shapes, nearest {min(pin_x) - x:.3f} um from the west edge"
-                      if pin_x else "no signal pins found")
-        report.result(f"north edge {name}", abs(y + height - y1) <= 0.5,
-                      f"top at {y + height:.3f} um, core top {y1:.3f} um")
+        rank = macro_rank(name)
+        planned = plan["orientations"][rank] if rank is not None and rank < len(plan["orientations"]) else None
+        if orientation == planned:
+            detail = f"{orientation}, {ORIENTATION_TEXT.get(orientation, 'as planned')}"
+        else:
+            detail = f"{orientation}, planned {planned} ({ORIENTATION_TEXT.get(planned, 'unknown')})"
+        report.result(f"orientation {name}", orientation == planned, detail)
+
+        # Pins on the edge that the planned orientation puts them on
+        shapes = macro_pins.get(master, [])
+        side, spans = pin_edge(x, width, orientation, shapes)
+        wanted = pin_edge(0.0, width, planned, shapes)[0] if planned else None
+        if not spans:
+            detail = "no signal pins found" if not shapes else f"pins not placed in orientation {orientation}"
+        elif wanted == "west":
+            farthest = max(high for _, high in spans) - x
+            detail = f"{len(spans)} signal pin shapes, farthest {farthest:.3f} um from the west edge"
+        else:
+            nearest = min(low for low, _ in spans) - x
+            detail = f"{len(spans)} signal pin shapes, nearest {nearest:.3f} um from the west edge"
+        report.result(f"pins {wanted or 'on one edge'} {name}", side is not None and side == wanted, detail)
+        report.result(f"north edge {name}", abs(y + height - y1) <= row_height,
+                      f"top at {y + height:.3f} um, core top {y1:.3f} um, within {row_height:.3f} um")
+        placed.append((x, x + width, name, rank, side))
 
     ranks = [macro_rank(name) for name, _, _ in macros]
     order = [rank for _, rank in sorted(zip([box[0] for box in boxes], ranks))]
     report.result("data-flow order", None not in ranks and order == sorted(order),
                   "west to east: " + " ".join(MACRO_ORDER[rank] if rank is not None else "?" for rank in order))
 
-    by_x = sorted(boxes)
-    gaps = [right[0] - left[2] for left, right in zip(by_x, by_x[1:])] + [x1 - by_x[-1][2]]
-    report.result("channels", min(gaps) >= 10.0 - 1e-6,
-                  f"narrowest channel east of a macro {min(gaps):.3f} um, at least 10 um")
+    # Space west of the first macro and east of each, against the plan
+    placed.sort()
+    west = [placed[0][0] - x0] + [right[0] - left[1] for left, right in zip(placed, placed[1:])]
+    east = west[1:] + [x1 - placed[-1][1]]
+    site = plan["site"][0] if plan["site"] else None
+    gaps = plan["gaps"]
+    if gaps == [] and plan["channel"] is not None:
+        widths = sum(right - left for left, right, _, _, _ in placed)
+        gaps = [min(plan["channel"], (x1 - x0 - widths) / len(placed))] * len(MACRO_ORDER)
+    if site is None or not gaps or len(gaps) != len(MACRO_ORDER) or None in ranks:
+        report.result("macro gaps", False, f"no planned gaps or site width to hold the {len(placed)} macros to")
+    else:
+        report.result(f"west edge {placed[0][2]}", abs(west[0]) <= site + 1e-6,
+                      f"west side {west[0]:.3f} um from the core edge, within {site} um")
+        off = []
+        for (_, _, name, rank, _), space in zip(placed, east):
+            last = rank == len(MACRO_ORDER) - 1
+            if space < gaps[rank] - site - 1e-6 or (not last and space > gaps[rank] + site + 1e-6):
+                off.append(f"{name} {space:.3f}/{gaps[rank]:.3f}")
+        planned = " ".join(f"{gap:.3f}".rstrip("0").rstrip(".") for gap in gaps)
+        report.result("macro gaps", not off,
+                      f"space east of each macro {' '.join(f'{space:.3f}' for space in east)} um, planned {planned} um "
+                      f"in data-flow order, the last at least, within {site} um" + (f", off {off}" if off else ""))
+
+    # Channel on the pin side of each macro
+    if plan["channel_min"] is None:
+        report.result("channels", False, "macro_channel_min is not set")
+    else:
+        channels = [(east[index] if side == "east" else west[index] if side == "west" else 0.0, name)
+                    for index, (_, _, name, _, side) in enumerate(placed)]
+        narrowest = min(channels)
+        report.result("channels", narrowest[0] >= plan["channel_min"] - 1e-6,
+                      f"narrowest channel on a macro's pin side {narrowest[0]:.3f} um at {narrowest[1]}, "
+                      f"at least {plan['channel_min']:g} um")
 
     intruders = []
     for name, (master, location) in design["components"].items():
@@ -393,6 +586,7 @@ def check_chains(report, design, chains_path, chain_count, spare_flops=None, use
 def main():
     parser = argparse.ArgumentParser(description="Hold the layout to the floorplan and scan plan.")
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--part-settings", help="a part's own settings, whose lines override --settings")
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--placed-def", required=True)
     parser.add_argument("--chains", required=True)
@@ -402,7 +596,8 @@ def main():
     arguments = parser.parse_args()
 
     report = Report()
-    inputs = [arguments.settings, arguments.floorplan_def, arguments.placed_def, arguments.chains] + arguments.lef
+    inputs = [arguments.settings] + ([arguments.part_settings] if arguments.part_settings else [])
+    inputs += [arguments.floorplan_def, arguments.placed_def, arguments.chains] + arguments.lef
     if arguments.used_spares and not arguments.spare_map:
         parser.error("--used-spares needs --spare-map")
     for path in inputs + [path for path in (arguments.spare_map, arguments.used_spares) if path]:
@@ -411,15 +606,25 @@ def main():
     if report.failures:
         return 1
 
+    # Take the part's settings over the common ones
     settings = read_settings(arguments.settings)
-    sizes, macro_pins = read_lef_sizes(arguments.lef)
-    check_settings(report, settings)
+    part = {}
+    if arguments.part_settings:
+        print(f"check_floorplan: part settings {arguments.part_settings} over {arguments.settings}", flush=True)
+        part = read_settings(arguments.part_settings)
+    sizes, macro_pins, sites = read_lef_sizes(arguments.lef)
+    plan = make_plan(settings, part, sites)
+    settings.update(part)
+
+    check_settings(report, settings, plan)
     print(f"check_floorplan: reading {arguments.floorplan_def}", flush=True)
-    check_floorplan(report, read_def(arguments.floorplan_def), sizes)
+    check_floorplan(report, read_def(arguments.floorplan_def), sizes, plan)
     print(f"check_floorplan: reading {arguments.placed_def}", flush=True)
     placed = read_def(arguments.placed_def)
-    halo = float(settings.get("macro_halo", ["0"])[0]) - 0.01
-    check_macros(report, placed, sizes, macro_pins, halo)
+    if not placed["rows"]:
+        report.result("placed rows", False, f"{arguments.placed_def} has no rows")
+        return 1
+    check_macros(report, placed, sizes, macro_pins, plan)
     check_pins(report, placed)
     spare_flops = None
     if arguments.spare_map:

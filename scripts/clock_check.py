@@ -150,35 +150,59 @@ def judge(data, limits, label):
     if not data["registers"]:
         failed("no register clock pin found")
 
-    # insertion delay and skew, by clock
+    # insertion delay and skew, by clock, with the clock's macro clock pins beside its registers
     means = {}
-    for clock, pins in sorted(data["registers"].items()):
+    for clock in sorted(set(data["registers"]) | set(data["macros"])):
+        pins = data["registers"].get(clock, {})
         untimed = sorted(pin for pin, value in pins.items() if not math.isfinite(value))
         if untimed:
             failed(f"{clock}: {len(untimed)} registers have no clock arrival: " + ", ".join(untimed[:LISTED]))
             pins = {pin: value for pin, value in pins.items() if math.isfinite(value)}
             data["registers"][clock] = pins
-            if not pins:
-                continue
-        values = list(pins.values())
-        mean = statistics.fmean(values)
-        means[clock] = mean
-        latest = max(values)
-        skew = latest - min(values)
-        limit = limits["insertion"].get(clock)
-        print(f"  {clock:8s} {len(values):6d} registers  mean {mean:7.1f}  min {min(values):7.1f}  "
-              f"max {latest:7.1f}  skew {skew:6.1f} ps")
-        if limit is None:
-            failed(f"{clock}: no insertion limit is set for this clock")
-        elif latest > limit:
-            worst = sorted(pins.items(), key=lambda item: -item[1])[:LISTED]
-            failed(f"{clock}: insertion {latest:.1f} ps over {limit:.0f} ps at " +
-                   ", ".join(f"{pin} {value:.1f}" for pin, value in worst if value > limit))
+        if pins:
+            values = list(pins.values())
+            mean = statistics.fmean(values)
+            means[clock] = mean
+            latest = max(values)
+            skew = latest - min(values)
+            limit = limits["insertion"].get(clock)
+            print(f"  {clock:8s} {len(values):6d} registers  mean {mean:7.1f}  min {min(values):7.1f}  "
+                  f"max {latest:7.1f}  skew {skew:6.1f} ps")
+            if limit is None:
+                failed(f"{clock}: no insertion limit is set for this clock")
+            elif latest > limit:
+                worst = sorted(pins.items(), key=lambda item: -item[1])[:LISTED]
+                failed(f"{clock}: insertion {latest:.1f} ps over {limit:.0f} ps at " +
+                       ", ".join(f"{pin} {value:.1f}" for pin, value in worst if value > limit))
+            if skew > limits["skew"]:
+                failed(f"{clock}: skew {skew:.1f} ps over {limits['skew']:.0f} ps")
+
+        # macro clock pins against the register mean, and the skew over both
+        macros = data["macros"].get(clock, {})
+        untimed = sorted(pin for pin, value in macros.items() if not math.isfinite(value))
+        if untimed:
+            failed(f"{clock}: {len(untimed)} macros have no clock arrival: " + ", ".join(untimed[:LISTED]))
+        macros = {pin: value for pin, value in macros.items() if math.isfinite(value)}
+        if not macros:
+            continue
+        mean = means.get(clock)
+        for pin, value in sorted(macros.items()):
+            offset = f", {value - mean:+6.1f} ps from the register mean" if mean is not None else ", no registers"
+            print(f"  {clock:8s} macro {pin} {value:7.1f} ps{offset}")
+        arrivals = [(value, pin, "macro") for pin, value in macros.items()]
+        arrivals += [(value, pin, "register") for pin, value in pins.items()]
+        earliest, latest = min(arrivals), max(arrivals)
+        skew = latest[0] - earliest[0]
+        print(f"  {clock:8s} {len(pins):6d} registers and {len(macros)} macros  min {earliest[0]:7.1f}  "
+              f"max {latest[0]:7.1f}  skew {skew:6.1f} ps")
         if skew > limits["skew"]:
-            failed(f"{clock}: skew {skew:.1f} ps over {limits['skew']:.0f} ps")
-    for clock, pins in sorted(data["macros"].items()):
-        for pin, value in sorted(pins.items()):
-            print(f"  {clock:8s} macro {pin} {value:7.1f} ps")
+            ends = []
+            for word, (value, pin, kind) in (("earliest", earliest), ("latest", latest)):
+                offset = f" ({value - mean:+.1f} ps from the register mean)" if mean is not None else ""
+                ends.append(f"{word} {kind} {pin} {value:.1f} ps{offset}")
+            failed(f"{clock}: skew with the macro clock pins {skew:.1f} ps over {limits['skew']:.0f} ps, " +
+                   ", ".join(ends))
+
     # a clock pin tied low passes only on an unused flop of the spare map
     tied_spares = []
     for pin, drivers in data["unclocked"]:

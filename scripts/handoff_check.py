@@ -11,6 +11,8 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+from check_floorplan import read_settings
+
 TOP = "cottbus_dpr"
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
@@ -401,6 +403,79 @@ def pin_order(path):
     return edges
 
 
+EDGE_NAMES = {"S": "south", "W": "west", "E": "east", "N": "north"}
+PITCH_TOLERANCE_UM = 0.001
+
+
+def stated_pitches(paths):
+    """Least pin pitch of each edge as the settings state it, a later file overriding."""
+    settings = {}
+    for path in paths:
+        if not path.is_file():
+            raise Failure(f"no settings file {path}")
+        settings.update(read_settings(path))
+    names = " and ".join(str(path) for path in paths)
+    words = settings.get("pin_pitch_stated")
+    if not words:
+        raise Failure(f"{names} set no pin_pitch_stated")
+    if len(words) % 2:
+        raise Failure(f"pin_pitch_stated is not a list of edges and pitches: {' '.join(words)}")
+    stated = {}
+    for edge, value in zip(words[::2], words[1::2]):
+        if edge not in EDGE_NAMES.values():
+            raise Failure(f"pin_pitch_stated names no edge {edge}")
+        try:
+            stated[edge] = float(value)
+        except ValueError:
+            raise Failure(f"pin_pitch_stated gives the {edge} edge a pitch of {value}")
+    say(f"handoff-lef: stated pin pitch from {names}: "
+        + ", ".join(f"{edge} {pitch:g}" for edge, pitch in stated.items()) + " um")
+    return stated
+
+
+def pitch_faults(signals, stated, width, height):
+    """Compare the least centre distance of neighbouring pins on each edge with the stated pitch."""
+    faults = []
+    rows = {}
+    for pin, data in signals.items():
+        shapes = data["shapes"]
+        edges = [edge for edge in EDGE_NAMES if shapes and all(on_edge(shape, edge, width, height) for shape in shapes)]
+        if len(edges) > 1:
+            faults.append(f"pin {pin} stands on the {' and '.join(EDGE_NAMES[edge] for edge in edges)} edges at once")
+        if len(edges) != 1:
+            continue
+        axis = (1, 3) if edges[0] in "SN" else (2, 4)
+        low = min(min(shape[axis[0]], shape[axis[1]]) for shape in shapes)
+        high = max(max(shape[axis[0]], shape[axis[1]]) for shape in shapes)
+        rows.setdefault(EDGE_NAMES[edges[0]], []).append(((low + high) / 2.0, pin))
+
+    for edge in EDGE_NAMES.values():
+        row = sorted(rows.get(edge, []))
+        if edge not in stated:
+            if row:
+                faults.append(f"{edge} edge: {len(row)} pins, but pin_pitch_stated gives no pitch for it")
+            continue
+        if len(row) < 2:
+            faults.append(f"{edge} edge: pin_pitch_stated gives {stated[edge]:g} um, but the edge has "
+                          f"{'one pin' if row else 'no pin'}")
+            continue
+
+        # Take the first pair along the edge at the least pitch, to nm
+        gaps = [(round(second[0] - first[0], 3), index, first[1], second[1])
+                for index, (first, second) in enumerate(zip(row, row[1:]))]
+        least, _, first, second = min(gaps)
+        closer = sum(gap[0] < stated[edge] - PITCH_TOLERANCE_UM for gap in gaps)
+        say(f"handoff-lef: {edge} edge, {len(row)} pins, least pitch {least:.3f} um ({first}, {second}), "
+            f"stated {stated[edge]:g} um")
+        if least < stated[edge] - PITCH_TOLERANCE_UM:
+            faults.append(f"{edge} edge: {first} and {second} stand {least:.3f} um apart, under the stated "
+                          f"{stated[edge]:g} um ({closer} of {len(gaps)} neighbouring pairs)")
+        elif least > stated[edge] + PITCH_TOLERANCE_UM:
+            faults.append(f"{edge} edge: no pair stands at the stated {stated[edge]:g} um, the least pitch "
+                          f"is {least:.3f} um")
+    return faults
+
+
 def on_edge(shape, edge, width, height):
     _, x1, y1, x2, y2 = shape
     return {"S": min(y1, y2) <= 1e-6, "N": max(y1, y2) >= height - 1e-6,
@@ -416,6 +491,11 @@ def check_lef(args):
     (die_width, die_height), used_layers = def_outline(layout_def)
     order = pin_order(order_file)
     faults = []
+    try:
+        stated = stated_pitches([args.settings] + ([args.part_settings] if args.part_settings else []))
+    except Failure as error:
+        faults.append(str(error))
+        stated = None
     copy = handoff_file(args.handoff, f"{TOP}.pin_order", layout_def)
     if pin_order(copy) != order:
         faults.append(f"the hand-off pin order file {copy} differs from {order_file}")
@@ -452,6 +532,10 @@ def check_lef(args):
         placed += 1
     say(f"handoff-lef: {placed} of {len(order)} signal pins of the pin order file checked for edge and layer")
 
+    # Pin pitch of each edge as stated
+    if stated is not None:
+        faults.extend(pitch_faults(signals, stated, width, height))
+
     # Supply pins on M9
     for pin, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         if pin not in pins:
@@ -478,8 +562,8 @@ def check_lef(args):
     if faults:
         say(f"handoff-lef: FAIL, {len(faults)} faults in {lef}")
         return 1
-    say(f"handoff-lef: PASS, {TOP} is {width:g} x {height:g} um, every pin on its planned edge and layer, "
-        f"VDD and VSS on M9, obstructions over {used_layers[0]} to {used_layers[-1]}")
+    say(f"handoff-lef: PASS, {TOP} is {width:g} x {height:g} um, every pin on its planned edge and layer "
+        f"at the stated pitch, VDD and VSS on M9, obstructions over {used_layers[0]} to {used_layers[-1]}")
     return 0
 
 
@@ -692,6 +776,8 @@ def main():
     lef = commands.add_parser("lef", help="read the block LEF back")
     lef.add_argument("--lef", type=Path, help="a LEF other than the hand-off one")
     lef.add_argument("--pin-order", type=Path, help="the pin order file, by default the layout's")
+    lef.add_argument("--settings", type=Path, required=True, help="the layout settings, for the stated pin pitch")
+    lef.add_argument("--part-settings", type=Path, help="a part's settings, whose set lines override")
     liberty = commands.add_parser("liberty", help="compare arcs of each Liberty view with the routed timing")
     liberty.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     liberty.add_argument("--clock", default="clk")

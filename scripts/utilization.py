@@ -7,6 +7,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+from check_floorplan import read_settings  # noqa: E402
 
 
 def fail(message):
@@ -84,9 +86,32 @@ def kind_of(master, lef_class):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path, help="placed or routed DEF")
-    parser.add_argument("--max", type=float, required=True, help="highest utilization allowed, percent")
+    bound = parser.add_mutually_exclusive_group(required=True)
+    bound.add_argument("--max", type=float, help="highest utilization allowed, percent")
+    bound.add_argument("--settings", type=Path, help="layout settings whose routed_utilization_limit is the bound")
+    parser.add_argument("--part-settings", type=Path, help="a part's own settings, whose lines override --settings")
     parser.add_argument("--lef", type=Path, nargs="+", help="LEF files (default: build/platform/lef/*.lef)")
     args = parser.parse_args()
+    if args.part_settings and not args.settings:
+        parser.error("--part-settings needs --settings")
+
+    # bound from the settings, the part's line first
+    source = ""
+    if args.settings:
+        for path in (args.settings, args.part_settings):
+            if path and not path.is_file():
+                fail(f"no settings file {path}")
+        for path in (args.part_settings, args.settings):
+            words = read_settings(path).get("routed_utilization_limit") if path else None
+            if words is None:
+                continue
+            if len(words) != 1 or not re.fullmatch(r"\d+(\.\d*)?", words[0]):
+                fail(f"{path}: routed_utilization_limit {' '.join(words)} is not one number")
+            args.max = float(words[0])
+            source = f", routed_utilization_limit of {path}"
+            break
+        else:
+            fail("the settings set no routed_utilization_limit")
 
     lefs = args.lef or sorted((ROOT / "build" / "platform" / "lef").glob("*.lef"))
     if not lefs:
@@ -139,7 +164,7 @@ def main():
     with_physical = 100.0 * (used + areas["tap"] + areas["fill"] + areas["decap"]) / core_area
     print(f"  with tap, fill and decap cells: {with_physical:.1f}%")
     verdict = "PASS" if percent <= args.max else "FAIL"
-    print(f"utilization: {verdict}, {percent:.1f}% of the core (bound {args.max:.1f}%)")
+    print(f"utilization: {verdict}, {percent:.1f}% of the core (bound {args.max:.1f}%{source})")
     return 0 if verdict == "PASS" else 1
 
 
