@@ -41,7 +41,7 @@ $(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb
 $(LAYOUT_DIR)/3_place.odb: flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_MODES) $(LAYOUT_DIR)/2_pdn.odb
 	$(call layout_stage,flow/place.tcl,3_place)
 
-$(LAYOUT_DIR)/4_cts.odb: flow/cts.tcl $(LAYOUT_MODES) $(LAYOUT_DIR)/3_place.odb
+$(LAYOUT_DIR)/4_cts.odb: flow/cts.tcl flow/macro_clocks.tcl $(LAYOUT_MODES) $(LAYOUT_DIR)/3_place.odb
 	$(call layout_stage,flow/cts.tcl,4_cts)
 
 $(LAYOUT_DIR)/placed.png: flow/picture.tcl $(LAYOUT_DIR)/3_place.odb
