@@ -125,18 +125,20 @@ PLACED_DEF := build/layout/3_place.def
 PLACED_NETLIST := build/layout/3_place.v
 SIGNOFF_CONFIG := signoff/cottbus_dpr.toml
 
-.PHONY: ci model-test bench-signoff lock-spares early-signoff
+.PHONY: ci model-test bench-signoff lock-spares lock-compact early-signoff
 
 ECO1_SIGNOFF_CONFIG := signoff/cottbus_dpr_eco1.toml
 SPARES_SIGNOFF_CONFIG := signoff/cottbus_dpr_spares.toml
 ECO2_SIGNOFF_CONFIG := signoff/cottbus_dpr_eco2.toml
 GRADE900_SIGNOFF_CONFIG := signoff/cottbus_dpr_900.toml
+COMPACT_SIGNOFF_CONFIG := signoff/cottbus_dpr_compact.toml
 
 ci: model-test bench-signoff bench-signoff-eco1 lock-spares bench-signoff-eco2 lock-grade900 store-check-fault vt-check-bad clock-wires-bad \
 	spare-check-bad clock-check-spares-bad spare-check-used-bad clock-check-used-bad \
 	grade900-design-check grade900-design-check-bad period-literals period-literals-bad ir-figures-bad \
+	lock-compact table-abandon table-abandon-fault hold-classes-bad clock-check-macros-bad \
 	layout check-floorplan-bad check-floorplan-outline-bad check-floorplan-spares-bad check-floorplan-used-bad \
-	early-signoff
+	check-floorplan-compact-bad early-signoff
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) vt-check VT_NETLIST=$(PLACED_DEF)
 	@echo "ci: every check passed"
@@ -168,14 +170,20 @@ bench-signoff-eco2: eco2-src
 lock-grade900: eco2-src
 	signoff run $(GRADE900_SIGNOFF_CONFIG) --only lock,design --out build/signoff/ci_lock_grade900
 
+# The compact part has release 1.3's function, bench and synthesis, so only its lock and
+# design description are read here
+lock-compact: eco2-src
+	signoff run $(COMPACT_SIGNOFF_CONFIG) --only lock,design --out build/signoff/ci_lock_compact
+
 early-signoff: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early
 
 # Sign-off: every level from a clean checkout to GDS, the sign-off command, and the
 # project's own checks of what the command does not measure, for release 1.0, for
 # ECO 1 on its routed database (release 1.1), for the spare cells on that (release
-# 1.2), for ECO 2 in metal on the spare layout (release 1.3) and for the 900 MHz grade
-# (release 1.4). The routed DEFs of releases 1.0 to 1.3 must equal the record. Routing adds
+# 1.2), for ECO 2 in metal on the spare layout (release 1.3), for the 900 MHz grade
+# (release 1.4) and for the compact part (release 1.5). The routed DEFs of releases 1.0
+# to 1.4 must equal the record. Routing adds
 # buffers, so the final utilization is held only loosely here; the starting 54% is held
 # by the floorplan check.
 UTILIZATION_MAX ?= 60
@@ -183,7 +191,8 @@ UTILIZATION_MAX ?= 60
 .PHONY: signoff own-checks
 
 signoff: synth routed check-floorplan own-checks eco1 own-checks-eco1 handoff-eco1 spares own-checks-spares handoff-spares \
-	eco2 own-checks-eco2 handoff-eco2 grade900 own-checks-grade900 handoff-grade900
+	eco2 own-checks-eco2 handoff-eco2 grade900 own-checks-grade900 handoff-grade900 \
+	compact own-checks-compact handoff-compact
 	$(MAKE) def-check
 	$(MAKE) def-check-bad
 	signoff run $(SIGNOFF_CONFIG) -j 8
@@ -208,6 +217,12 @@ signoff: synth routed check-floorplan own-checks eco1 own-checks-eco1 handoff-ec
 	$(MAKE) handoff-check-grade900
 	$(MAKE) spare-check-grade900-bad
 	$(MAKE) worst-paths-grade900
+	signoff run $(COMPACT_SIGNOFF_CONFIG) -j 8
+	$(MAKE) handoff-check-compact
+	$(MAKE) spare-check-compact-bad
+	$(MAKE) check-floorplan-compact-bad
+	$(MAKE) utilization-compact-bad
+	$(MAKE) worst-paths-compact
 
 own-checks: routed
 	$(MAKE) vt-check VT_NETLIST=build/layout/final.def

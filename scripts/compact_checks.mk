@@ -139,3 +139,19 @@ handoff-check-compact: handoff-compact handoff-ir-compact
 worst-paths-compact:
 	$(MAKE) worst-paths ROUTED_DEF=$(COMPACT_FINAL_DIR)/final.def WORST_PATHS_DIR=$(COMPACT_DIR)/worst_paths \
 	  SIGNOFF_PARASITICS=$(COMPACT_SIGNOFF)/parasitics
+
+# Setup at SS into the SRAM inputs and out of their read data, on sign-off's parasitics,
+# for release 1.3 and the compact part
+define sram_setup
+	@mkdir -p $(COMPACT_DIR)/sram_setup
+	PLATFORM_TCL=$(PLATFORM_DIR)/platform.tcl SRAM_DEF=$(1) SRAM_SPEF=$(2) SRAM_SDC=constraints/cottbus_dpr_func.sdc \
+	  SRAM_CORNER=SS SRAM_REPORT=$(COMPACT_DIR)/sram_setup/$(3).txt \
+	  openroad -exit -threads 4 scripts/sram_setup.tcl > $(COMPACT_DIR)/sram_setup/$(3).log 2>&1 || \
+	  { tail -n 20 $(COMPACT_DIR)/sram_setup/$(3).log; exit 1; }
+	@cat $(COMPACT_DIR)/sram_setup/$(3).txt
+endef
+
+.PHONY: sram-setup-compact
+sram-setup-compact:
+	$(call sram_setup,$(ECO2_LAYOUT_DIR)/final.def,build/signoff/cottbus_dpr_eco2/parasitics/SS.spef,release_1.3)
+	$(call sram_setup,$(COMPACT_FINAL_DIR)/final.def,$(COMPACT_SIGNOFF)/parasitics/SS.spef,compact)
