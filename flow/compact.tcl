@@ -41,11 +41,11 @@ set route_start_share 0.0
 set part_spare_settings $root_dir/flow/compact_spares.tcl
 
 # Routed repair
-# Extraction leaves some hold under the 10 ps that the global-route repair aimed at.
-# Sign-off has read 2 to 4 ps more hold than the flow on the routed layouts so far, so
-# the routed repair tops hold up to half the margin, which keeps the buffers that a top-up
-# to the whole margin would put on every scan connection.
-set eco_hold_floor [expr {$hold_margin / 2.0}]
+# The routed repair runs only on a miss, as in releases 1.0 to 1.3. Topping hold up to
+# the flow's whole margin, as the grade does, would put a buffer on almost every scan
+# connection of the denser rows, since they leave global routing with hold just at the
+# margin; the 8 ps hold uncertainty stays in every check.
+set eco_hold_floor 0.0
 
 # Leakage recovery
 # As the grade: LVT cells go back to RVT of the same footprint while every path through
