@@ -140,18 +140,23 @@ worst-paths-compact:
 	$(MAKE) worst-paths ROUTED_DEF=$(COMPACT_FINAL_DIR)/final.def WORST_PATHS_DIR=$(COMPACT_DIR)/worst_paths \
 	  SIGNOFF_PARASITICS=$(COMPACT_SIGNOFF)/parasitics
 
-# Setup at SS into the SRAM inputs and out of their read data, on sign-off's parasitics,
-# for release 1.3 and the compact part
+# Setup at SS and hold at FF into the SRAM inputs and out of their read data, on
+# sign-off's parasitics, for release 1.3 and the compact part
+# $(1) DEF, $(2) parasitics folder, $(3) name, $(4) corner, $(5) max or min
 define sram_setup
 	@mkdir -p $(COMPACT_DIR)/sram_setup
-	PLATFORM_TCL=$(PLATFORM_DIR)/platform.tcl SRAM_DEF=$(1) SRAM_SPEF=$(2) SRAM_SDC=constraints/cottbus_dpr_func.sdc \
-	  SRAM_CORNER=SS SRAM_REPORT=$(COMPACT_DIR)/sram_setup/$(3).txt \
+	PLATFORM_TCL=$(PLATFORM_DIR)/platform.tcl SRAM_DEF=$(1) SRAM_SPEF=$(2)/$(4).spef SRAM_SDC=constraints/cottbus_dpr_func.sdc \
+	  SRAM_CORNER=$(4) SRAM_SIDE=$(5) SRAM_REPORT=$(COMPACT_DIR)/sram_setup/$(3).txt \
 	  openroad -exit -threads 4 scripts/sram_setup.tcl > $(COMPACT_DIR)/sram_setup/$(3).log 2>&1 || \
 	  { tail -n 20 $(COMPACT_DIR)/sram_setup/$(3).log; exit 1; }
 	@cat $(COMPACT_DIR)/sram_setup/$(3).txt
 endef
 
+RELEASE13_PARASITICS ?= build/signoff/cottbus_dpr_eco2/parasitics
+
 .PHONY: sram-setup-compact
 sram-setup-compact:
-	$(call sram_setup,$(ECO2_LAYOUT_DIR)/final.def,build/signoff/cottbus_dpr_eco2/parasitics/SS.spef,release_1.3)
-	$(call sram_setup,$(COMPACT_FINAL_DIR)/final.def,$(COMPACT_SIGNOFF)/parasitics/SS.spef,compact)
+	$(call sram_setup,$(ECO2_LAYOUT_DIR)/final.def,$(RELEASE13_PARASITICS),release_1.3_setup,SS,max)
+	$(call sram_setup,$(COMPACT_FINAL_DIR)/final.def,$(COMPACT_SIGNOFF)/parasitics,compact_setup,SS,max)
+	$(call sram_setup,$(ECO2_LAYOUT_DIR)/final.def,$(RELEASE13_PARASITICS),release_1.3_hold,FF,min)
+	$(call sram_setup,$(COMPACT_FINAL_DIR)/final.def,$(COMPACT_SIGNOFF)/parasitics,compact_hold,FF,min)

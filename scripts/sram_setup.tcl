@@ -1,4 +1,4 @@
-# SRAM setup slack of a routed layout
+# SRAM setup and hold slack of a routed layout
 
 # Read the layout and one corner's cells
 foreach setting {PLATFORM_TCL SRAM_DEF SRAM_SPEF SRAM_SDC SRAM_CORNER SRAM_REPORT} {
@@ -38,8 +38,12 @@ if {[llength $macros] == 0} {
 
 # Read endpoint and slack of each path of a setup report
 set paths_file $::env(SRAM_REPORT).paths
+set side [expr {[info exists ::env(SRAM_SIDE)] && $::env(SRAM_SIDE) ne "" ? $::env(SRAM_SIDE) : "max"}]
+if {$side ni {max min}} {
+    error "sram_setup: SRAM_SIDE is max or min, not $side"
+}
 proc path_slacks {args} {
-    report_checks -path_delay max -endpoint_path_count 1 -format end -digits 3 {*}$args > $::paths_file
+    report_checks -path_delay $::side -endpoint_path_count 1 -format end -digits 3 {*}$args > $::paths_file
     set handle [open $::paths_file]
     set text [read $handle]
     close $handle
@@ -54,8 +58,8 @@ proc path_slacks {args} {
 
 # Report the worst slack into each macro's inputs and out of its read data
 set report [open $::env(SRAM_REPORT) w]
-puts $report "setup $::env(SRAM_SDC) at $corner on $::env(SRAM_SPEF), ps"
-puts $report [format "design WNS %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts $report "[expr {$side eq "max" ? "setup" : "hold"}] $::env(SRAM_SDC) at $corner on $::env(SRAM_SPEF), ps"
+puts $report [format "design WNS %.1f" [expr {[sta::worst_slack_cmd $side] * 1e12}]]
 set worst_in {}
 set worst_out {}
 foreach macro $macros {
