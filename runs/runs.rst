@@ -198,3 +198,48 @@ gives each mode.
      - 0
      - 0
      - 12,792 with macros (grade)
+   * - `Compact part <15_compact.rst>`_, paired row (chosen)
+     - bca8877
+     - placement, global route
+     - +55.2 placed, +82.2 global route
+     - 0
+     -
+     - 0
+     -
+     - 12,155 with macros, 68.09% at start
+   * - `Compact part <15_compact.rst>`_, flat outline, tables in own channels
+     - bca8877
+     - placement, global route
+     - +40.2 placed, +54.2 global route
+     - 0
+     -
+     - 2 (M6)
+     -
+     - 12,172 with macros, 68.14% at start
+   * - `Compact part <15_compact.rst>`_, paired row at 75% of release 1.3's area
+     - bca8877
+     - placement, global route
+     - -0.9 placed, +30.2 global route
+     - -1.4 placed, 0 global route
+     -
+     - 0
+     -
+     - 12,160 with macros, 72.89% at start
+   * - `Compact part <15_compact.rst>`_, attempt 1, routed repair to the 10 ps hold margin
+     - bca8877
+     - routed repair; not signed off
+     - +86.1
+     - 0
+     - func +12.1, shift +12.1 (flow), 832 buffers added by the repair
+     - 0
+     - 0
+     - 12,372 with macros before the repair
+   * - `Compact part <15_compact.rst>`_, attempt 1, routed repair on a miss only, release 1.5
+     - 120617f
+     - placed +55.2, global route +75.8, routed +86.2 (hold +1.7, no repair needed); leakage recovery, spares; SIGNOFF PASS
+     - +30.3
+     - 0
+     - func +5.6, shift +5.6
+     - 0
+     - 0
+     - 12,433 with macros; 95.1% RVT after recovery (88.4% before)

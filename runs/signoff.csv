@@ -27,6 +27,20 @@ cottbus_dpr_900,setup_slack_ns,0.030153
 cottbus_dpr_900,synth_cells,34927
 cottbus_dpr_900,timed_endpoints,33736
 cottbus_dpr_900,wire_length_um,218575
+cottbus_dpr_compact,bench_latency_excess_cycles,31
+cottbus_dpr_compact,bench_pixels_per_kcycle,2000
+cottbus_dpr_compact,cell_area_um2,6036.59
+cottbus_dpr_compact,core_area_um2,17555.5
+cottbus_dpr_compact,die_area_um2,18757.4
+cottbus_dpr_compact,excepted_endpoints,0
+cottbus_dpr_compact,exceptions,2
+cottbus_dpr_compact,hold_slack_ns,0.005586
+cottbus_dpr_compact,period_ns,1.25
+cottbus_dpr_compact,power_mw,56.2468
+cottbus_dpr_compact,setup_slack_ns,0.030276
+cottbus_dpr_compact,synth_cells,33155
+cottbus_dpr_compact,timed_endpoints,33736
+cottbus_dpr_compact,wire_length_um,189793
 cottbus_dpr_eco1,bench_latency_excess_cycles,31
 cottbus_dpr_eco1,bench_pixels_per_kcycle,2000
 cottbus_dpr_eco1,cell_area_um2,6009.1
