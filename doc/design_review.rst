@@ -517,3 +517,95 @@ clean-checkout ``make signoff`` named in the release note of release 1.4.
      - minor
      - ``[frozen]`` also holds layers M8 and M9.
      - Sign-off ``frozen`` of the grade
+
+
+Compact part
+------------
+
+The plan of the compact part (release 1.3's function on at most 80% of its die area)
+was reviewed against release 1.4's project, the requirements, the existing limits and
+the SRAM macros' LEF and Liberty views before the part's flow was written, by reading
+and arithmetic alone. Each finding below names the test or run that covers it. The
+figures come from the compact part's run record and the sign-off of
+``signoff/cottbus_dpr_compact.toml`` in the clean-checkout ``make signoff`` named in
+the release note of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Removing the SRAM-input hold buffers needs about 50 ps at FF, about 80 ps at SS,
+       and with the registers already about 20 ps above their mean the skew over
+       registers and macro clock pins would exceed 80 ps. The far line buffers' clock
+       pins allow even less.
+     - serious
+     - The offset is designed at FF and checked at SS: each macro buffer takes the tree
+       net nearest the FF target whose SS arrival keeps the skew over registers and
+       macro clock pins within 70 ps on the placement. The SRAM-input hold that remains
+       keeps buffers at a few inputs (66 in all, against 942 in release 1.3).
+     - Own clock check with the macro clock pins on the compact layout; hold buffers by
+       class of release 1.3 and the compact part in the run record
+       (``make hold-classes-compact``); sign-off ``slack`` at FF in both modes
+   * - K2
+     - The starting utilization of the outline is about 68% against the floorplan
+       check's 54 +- 1%, the routed utilization about 71% against the utilization
+       check's 60%, the routed cells about 60% of the placeable rows against a
+       placement density of 0.62, and at 75% release 1.0's placed cells alone fill
+       about 64% of the rows.
+     - serious
+     - Starting utilization (68.1 +- 1%), routed utilization limit (74%) and placement
+       density (0.70) are the part's own settings, since this part's outline target is
+       its die area. The 75% reading runs at the stated density.
+     - ``make check-floorplan-compact`` and ``make utilization-compact``, each with its
+       bad input (release 1.3's floorplan against the part's settings, the part's
+       layout against the common 60%); the 75% reading in the run record
+   * - K3
+     - The grade's worst VDD drop was a leaf clock buffer at a channel row's end.
+       Scaled to this part's power and density such a spot would be near 2%, and
+       release 1.3's 1.23% scales to about 1.54%.
+     - minor
+     - Clock buffers other than the root stand at least one M5 strap pitch from the
+       ends of their row segments. The record states the drop inside the block and the
+       share of the 2% left to the SoC.
+     - Sign-off ``ir`` of the compact part; Integration notes
+   * - K4
+     - The floorplan script mirrors every macro with its channel to the east, the tree
+       stage puts each macro's clock buffer 1.58 um east of its clock pin (inside the
+       next macro of a pair), and the floorplan check requires that orientation, a
+       10 um channel east of each macro and the 2:1 outline.
+     - minor
+     - Orientation and space east of each macro, the outline and the utilization limits
+       are part settings whose defaults keep releases 1.0 to 1.4 unchanged. The tree
+       stage puts the macro buffer on the side the macro's pins face.
+     - ``make def-check`` of releases 1.0 to 1.4 in ``make signoff``; floorplan check on
+       the compact layout
+   * - K5
+     - A core of 102.5 um is no whole number of rows, 380 rows give 18,805 um2, over
+       the limit, and the band under the tables is 17.2 um.
+     - minor
+     - The outline is stated in whole sites and rows (3,177 by 379, die 18,757 um2) and
+       held by the floorplan check.
+     - Floorplan check (core grid, outline, aspect); sign-off ``goals`` (die area)
+   * - K6
+     - The 10% derate on the typical SRAM view scales the read but not the flat 50 ps
+       setup and hold checks, so without hold buffers the FF hold at the SRAM inputs
+       rests on an underated typical figure.
+     - minor
+     - The offset is designed against 55 ps and the figure is marked as an estimate.
+     - Worst SRAM-input hold at FF in the run record; sign-off ``slack``
+   * - K7
+     - The west pins stand 0.336 um apart in releases 1.0 to 1.4 and 0.288 um in the
+       compact part, while the Integration notes said that every pin stands at least
+       0.864 um apart.
+     - minor
+     - The Integration notes state the pin pitch of each edge for every part, and each
+       part's settings state it for the hand-off check.
+     - Hand-off check of the LEF pins against the stated pitch of each edge, with its bad
+       input ``handoff-check-pitch-bad`` (the old and a too-narrow statement); Integration
+       notes

@@ -4,8 +4,10 @@ Integration notes
 Cottbus-DPR is delivered as a hardened block with its layout, timing views,
 constraints and pin order. This document lists what the SoC around it must provide.
 
-Integrate release 1.3 where ``clk`` runs at up to 800 MHz, and release 1.4, the
-900 MHz grade, where it runs at up to 900 MHz (see `900 MHz grade`_). Release 1.3 is release 1.2 with ECO 2, which adds ``STATUS.COUNT_READY``
+Integrate release 1.3 where ``clk`` runs at up to 800 MHz, release 1.4, the
+900 MHz grade, where it runs at up to 900 MHz (see `900 MHz grade`_), and release 1.5,
+the compact part, where the SoC floorplan gives the block at most 80% of release 1.3's
+area at 800 MHz (see `Compact part`_). Release 1.3 is release 1.2 with ECO 2, which adds ``STATUS.COUNT_READY``
 and changes ``ID`` to 0x44505203 (Plan, ECO 2). ECO 2 was made in the metal and via
 layers alone, from release 1.2's spare cells and revision group, so its cells, their
 places, the fill, the ports, pins, pin order, outline, macros, clocks, modes and supply
@@ -160,7 +162,43 @@ which they are placed, west to east on the south edge and south to north on the 
 and east edges, as the floorplan script placed them. Pixel inputs are on the west edge
 on M4 and pixel outputs on the east edge on M4, both in bit order. The clock, reset,
 register port and scan pins are on the south edge on M5, the clock at the south-west
-corner, where the SoC spine lands. Pins stand at least two tracks apart (0.864 um).
+corner, where the SoC spine lands.
+
+The pins of each group are placed at a fixed pitch, centre to centre, and the groups of
+the south edge are further apart than that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Pitch in releases 1.0 to 1.4 (um)
+     - Pitch in the compact part, release 1.5 (um)
+   * - South
+     - ``clk``, ``rst_n``, ``reg_clk_phase``, register port
+     - M5
+     - 0.864
+     - 0.864
+   * - South
+     - Scan
+     - M5
+     - 1.728
+     - 1.728
+   * - West
+     - Pixel inputs
+     - M4
+     - 0.336 (7 M4 tracks)
+     - 0.288 (6 M4 tracks)
+   * - East
+     - Pixel outputs
+     - M4
+     - 0.864
+     - 0.864
+
+The pixel inputs stand closer than the other pins because all 52 of them must fit on
+the west edge below the shading tables. Plan the SoC's routing to the west edge for
+the 0.336 um pitch, or 0.288 um for the compact part.
 
 Hand-off views
 --------------
@@ -260,9 +298,10 @@ on another DEF, and if any view is older than the layout. It checks the followin
    * - Abstract
      - Size against the routed die, each signal pin on the edge and layer of the plan
        (pixel inputs west and outputs east on M4, the rest south on M5) and in the pin
-       order file, VDD and VSS on M9, an obstruction over the die on every layer that
+       order file, the least pitch of the pins on each edge against the pitch stated
+       in `Pins`_, VDD and VSS on M9, an obstruction over the die on every layer that
        the routed DEF uses
-     - exact
+     - exact, the pitch within 1 nm
    * - Timing views
      - Setup and hold of ``pix_in_valid``, ``axi_awvalid`` and ``rst_n``, clock to
        output of ``pix_out_valid`` and ``axi_rdata[0]`` and the latency of ``clk``,
@@ -292,6 +331,14 @@ budget from 600 to 1000 ps over the functional constraints
 (``tests/cases/handoff_budget_bad.sdc``), and moves ``pix_in_valid`` to the south edge
 on M5 in a copy of the abstract (``tests/cases/handoff_pin_moved.lef``). Each must be
 refused.
+
+The check takes the stated pitch of each edge from ``pin_pitch_stated`` in the layout
+settings, which a part's own settings may override (``HANDOFF_PART_SETTINGS``). The
+least pitch of an edge must equal the stated one, so a statement that is too wide or
+too narrow fails. ``make handoff-check-pitch-bad``, which ``make handoff-check-bad``
+runs first, reads release 1.0's abstract against a west pitch stated as 0.864 um
+(``tests/cases/handoff_pitch_wide.tcl``) and as 0.288 um
+(``tests/cases/handoff_pitch_narrow.tcl``), and expects both to be refused.
 
 Supply
 ------
@@ -478,6 +525,109 @@ of a cluster holding every kind. None is used. Its revision group reads 0x03. Of
 40,109 logic cells, 38,348 are RVT (95.6%) and 1,761 LVT, with no SLVT: 1,283 on the
 clock network (tree buffers, clock gates, divider), 460 on the late paths and 18 tie
 cells. A leakage-recovery stage took 4,760 LVT cells back to RVT after timing closure.
+
+Compact part
+------------
+
+Release 1.5 is the compact part: release 1.3's function at 800 MHz, with the same
+ports, pin edges and pin order, on a die of 175.878 x 106.650 um (18,757 um2, 79.9% of
+release 1.3's). Its outline, macro places, pin places, cells, clock tree and routing are
+its own, so use its own views, which ``make handoff-compact`` writes into
+``build/compact/handoff/`` with its spare map. After its sign-off, ``make
+handoff-ir-compact`` adds its IR drop figures. Everything in this document applies to
+the compact part unless this section says otherwise.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The core spans (2.16, 2.16) to (173.718, 104.490) um, 3,177 sites by 379 rows. The
+seven macros stand along the north edge in pairs facing shared channels, so keep the
+SoC's routing over the block on M8 and M9 as before. Each edge keeps release 1.3's pin
+order. The south edge places ``clk`` at the south-west corner and the register port
+and scan pins at the pitch given in `Pins`_, the west edge the 52 pixel inputs from
+4.188 um upward at 0.288 um, and the east edge the 40 pixel outputs at 0.864 um under
+the line buffers. The pin order file of the hand-off gives every pin's place.
+
+Clocks
+~~~~~~
+
+Drive ``clk`` at up to 800 MHz in functional mode and up to 100 MHz in scan shift, and
+gate the SoC's AXI clock for the register port at 400 MHz with ``reg_clk_phase``, as
+for release 1.3. The compact part's tree is its own, so balance the SoC's clock to its
+mean arrivals, not to release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean arrival (ps)
+     - ``reg_clk`` mean arrival (ps)
+     - ``clk`` registers, nominal late arrival (ps)
+     - Timing view's ``clk`` latency, min and max (ps)
+   * - SS
+     - 215.9
+     - 232.1
+     - 210.7 to 239.6
+     - 156.5, 227.2
+   * - TT
+     - 164.3
+     - 173.9
+     - 157.6 to 181.7
+     - 123.4, 173.8
+   * - FF
+     - 136.0
+     - 142.3
+     - 127.5 to 151.1
+     - 104.2, 146.4
+
+The figures are taken as in the table of `Clock latency`_, from the compact part's
+sign-off, its clock check and its timing views. The SRAM clock pins run 34 to 50 ps ahead of the
+registers' mean at SS and 18 to 26 ps at FF, by design, so the skew over registers and
+macro clock pins is 65.6 ps at SS, while the registers alone spread over 28.9 ps. The
+port registers lie within 13.8 ps of the mean at every corner.
+
+Scan
+~~~~
+
+The compact part has 8 chains (``build/compact/final/scan_chains.txt``). Chains 0 to 2
+hold 936 flops and give out their input true, and chains 3 to 7 hold 935 flops and
+invert. Its 58 spare flops are on no chain.
+
+Supply and power
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Compact part (release 1.5)
+   * - Die area
+     - 23,474 um2
+     - 18,757 um2
+   * - Block power on the workload, TT
+     - 56.35 mW
+     - 56.25 mW
+   * - Standard-cell leakage at TT
+     - 11.51 uW
+     - 9.36 uW
+   * - Static IR drop inside the block
+     - 1.23%
+     - 1.30% (VSS), 1.27% (VDD)
+
+The supply grid has the same design on the smaller outline: VDD and VSS pins on M9 at
+a 20 um pitch, 24 VDD and 27 VSS pin shapes. The deepest drop of each rail is at a line
+buffer, so the SoC's share of the 2% budget is 0.70% (4.9 mV of the 0.7 V supply) for
+the compact part.
+
+Spare cells and Vt
+~~~~~~~~~~~~~~~~~~
+
+The compact part holds 29 clusters (522 spare and tie cells, 58 of them flops), placed
+by release 1.2's rules: every register lies within 27.2 um of a cluster holding every
+kind. None is used. Its revision group reads 0x03, and ``ID`` reads 0x44505203, as in
+release 1.3, because ``ID`` names the function. Of its 36,751 logic cells, 95.1% are
+RVT, with no SLVT, after leakage recovery took 2,391 LVT cells back to RVT.
 
 What was not checked
 --------------------

@@ -933,3 +933,174 @@ grade's synthesis as the reference. Its frozen check starts from release 1.3's r
 layout and keeps ports, pins, pin order, outline and the layers M8 and M9. A goal holds
 ``bench_latency_excess_cycles`` at exactly 31. The project's own checks run on the
 grade's layout as on every other, and its hand-off views come from its layout.
+
+
+Compact part
+------------
+
+The SoC's next floorplan gives the block less area. The compact part implements
+release 1.3's function a third time, at 800 MHz, on an outline of at most 80% of
+release 1.3's die area (18,779 um2), with the same ports, pin edges and pin order. It
+is a new floorplan, placement, clock tree and route of the same RTL and synthesis, not
+an ECO, and ships as release 1.5. Releases 1.0 to 1.4 stay as they are, and
+``make signoff`` still builds and signs them off.
+
+What stays
+~~~~~~~~~~
+
+The compact part has release 1.3's RTL, bench and model and release 1.3's synthesis,
+so ``ID`` reads 0x44505203 and ``LATENCY_EXCESS`` is 31 cycles. Every target of the
+800 MHz part stays: ``clk`` at 1.25 ns and ``reg_clk`` at 2.5 ns at SS 0.63 V 100 C
+with 5% OCV, 35 ps setup and 8 ps hold uncertainty, hold met at FF in both modes,
+insertion within 350 ps on ``clk`` and 420 ps on ``reg_clk``, skew within 80 ps, the
+port budgets from the mean clock arrival, 8 balanced scan chains shifted at 100 MHz,
+signals on M1 to M7 and the supply on M8 and M9, static drop within 2% per rail, no
+SLVT cell and at least 30% RVT. The seven macros, the clock structure, the clock wiring
+rule, the spare clusters and the revision group by release 1.2's rules, and the
+grade's leakage recovery with its 25 ps margin stay too.
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Compact part (release 1.5)
+   * - Die
+     - 216.81 x 108.27 um (23,474 um2)
+     - 175.878 x 106.650 um (18,757 um2, 79.9%)
+   * - Core
+     - 3,935 sites by 385 rows
+     - 3,177 sites by 379 rows
+   * - Starting utilization
+     - 54 +- 1% of the core
+     - 68.1 +- 1% of the core
+   * - Routed utilization limit
+     - 60%
+     - 74%
+   * - Placement density
+     - 0.62
+     - 0.70
+   * - Macro row
+     - each macro mirrored, its 12 um channel east of it
+     - macros in pairs around one shared 12 um channel
+   * - Macro clock pins
+     - balanced with the registers
+     - scheduled 30 ps early at FF, within the skew target
+   * - West pin pitch
+     - 0.336 um
+     - 0.288 um
+   * - Flow settings
+     - ``flow/config.tcl``
+     - ``flow/config.tcl``, then ``flow/compact.tcl``
+   * - Sign-off configuration
+     - ``signoff/cottbus_dpr_eco2.toml``
+     - ``signoff/cottbus_dpr_compact.toml``
+   * - Build folder
+     - ``build/layout`` to ``build/eco2``
+     - ``build/compact``
+
+The outline target of this part is its die area, so its starting utilization is the
+figure of the chosen outline, held at +- 1% by the floorplan check. The routed cells
+fill about 60% of the rows that the macros and their halos leave, against about 41% in
+release 1.3, so the placement density rises from 0.62 to 0.70. Orientation and space
+of each macro, the outline, the utilization band and limit, the placement density and
+the stated pin pitch of each edge are settings with defaults that keep releases 1.0 to
+1.4 as they were.
+
+Outline and macro row
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's row of seven macros, each with its own 12 um channel, needs
+7 x (16.72 + 12) = 201 um of core width. At 80% of the area a 2:1 core is about 189.5
+x 92.6 um: the row does not fit, and the 84 um tables would leave 8.6 um of the west
+edge for 52 pixel inputs. The macros therefore stand in pairs whose pin edges face one
+shared channel: the even table mirrored (pins east) with the odd table unmirrored
+(pins west), line buffers 0 and 1, and 2 and 3, in the same way, and line buffer 4
+mirrored with a channel of its own to the east end. Pairs stand two halos (2.16 um)
+apart. The row needs 3 x (2 x 16.72 + 12) + (16.72 + 12) + 3 x 2.16 = 171.5 um, so
+the core is 3,177 sites (171.558 um) wide, and 379 rows (102.33 um) keep the die at
+18,757 um2; 380 rows would exceed the limit. The row keeps the data-flow order west to
+east, and pairing the tables also puts the odd table's pins beside the even table's
+data. Under the tables a band of 17.2 um holds the west pins and the register block,
+and under the line buffers a band of 59 um holds the datapath.
+
+A flatter outline with the tables in their own channels and only the line buffers in
+pairs (3,370 sites by 357 rows, 1.85:1) was read against it at placement and global
+route. It needs 181.4 um of row, leaves 12.4 um under the tables for the west pins
+(0.192 um pitch) and gave less setup slack, a longer wire length and a global-route
+overflow, so the paired row was chosen. The figures are in the compact part's run
+record.
+
+Pins
+~~~~
+
+Pins keep their edges and release 1.3's order on each edge. ``clk`` takes the
+south-west corner. The south edge places clock, reset and the register port at
+0.864 um and the scan ports at 1.728 um, as before. The west edge spreads the 52 pixel
+inputs over the band under the tables at 6 M4 tracks (0.288 um), and the east edge
+places the 40 pixel outputs at 0.864 um under the line buffers.
+
+Macro clock schedule
+~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM input has a flat 50 ps setup and 50 ps hold in its typical view, and each
+read takes 218 ps. The constraints' 10% derate on the typical view scales the read
+(``-cell_delay``) but not these checks, so hold is designed against 55 ps, an
+estimate. With the macro clock pins level with the registers, an input path needs
+about 40 ps of added delay at FF, which release 1.3 bought with hold buffers in the
+channels.
+
+In the compact part each macro's clock is taken from an earlier point of the tree. The
+clock tree stage first hangs each macro on its own buffer by its clock pin, as before.
+It then reads the registers' mean arrival on ``clk`` at FF and their latest arrival at
+SS on the placement's wire estimates, and moves each macro buffer to the free-running
+tree net that brings the macro clock pin closest to the registers' mean less 30 ps at
+FF, while its arrival at SS keeps the skew over registers and macro clock pins within
+70 ps (10 ps under the target, for the routed wires). Nets near the macro are tried
+first, since wire delay does not scale with the corner and a long tap costs more at
+SS than it gains at FF. The offset of each macro and the skew over registers and macro
+clock pins are reported by the project's clock check and the run record.
+
+Hold
+~~~~
+
+Hold is repaired in both modes at SS and FF with the flow's 10 ps margin, by RVT
+buffers only. The early macro clocks take most of the SRAM-input need, so only a few
+SRAM inputs keep a buffer, where release 1.3 put several on most of the table and
+line-buffer write inputs. The routed repair runs only on a
+miss, as in releases 1.0 to 1.3, since topping hold up to the whole margin would put a
+buffer on almost every scan connection of the denser rows. The hold buffers by class
+(SRAM inputs, scan connections, register port, other paths) are counted by
+``make hold-classes`` and compared with release 1.3's.
+
+Grid and drop
+~~~~~~~~~~~~~
+
+The supply grid keeps its design (M1 and M2 rails, M5 and M6 straps at 5.4 um, M7, M8
+and M9 straps at 20 um, the macros' M4 bars joined to M5) and is laid out again for the
+outline by query. Clock buffers other than the root stand at least one M5 strap pitch
+(5.4 um) from the ends of their row segments, as in the grade. The macros draw the same
+power on less area, so the drop rises against release 1.3's 1.23%; the run record
+gives the drop per rail and the share of the 2% left to the SoC.
+
+Spares and revision group
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage of release 1.2 runs on the compact part's routed database with its
+own settings: every register lies within 30 um of a cluster that holds every kind,
+inputs are tied, outputs open, no spare is on a chain or the clock, and the revision
+group holds 0x03. The compact part's spare map goes into its hand-off.
+
+Sign-off
+~~~~~~~~
+
+``signoff/cottbus_dpr_compact.toml`` includes the compact part's locked limits (the
+block's, with a die area of at most 18,779 um2 in place of release 1.3's outline
+band), release 1.3's design description and the compact part's synthesis. Its frozen
+check starts from release 1.3's routed layout and keeps ports and pin order. A goal
+holds ``bench_latency_excess_cycles`` at exactly 31. The project's own checks run on
+the compact layout with the part's settings, and its hand-off views come from its
+layout.
