@@ -546,7 +546,15 @@ SoC's routing over the block on M8 and M9 as before. Each edge keeps release 1.3
 order. The south edge places ``clk`` at the south-west corner and the register port
 and scan pins at the pitch given in `Pins`_, the west edge the 52 pixel inputs from
 4.188 um upward at 0.288 um, and the east edge the 40 pixel outputs at 0.864 um under
-the line buffers. The pin order file of the hand-off gives every pin's place.
+the line buffers. The hand-off's LEF gives every pin's place, and its pin order file
+the order on each edge.
+
+If a later SoC floorplan has even less room, note that the same arrangement was read
+at 75% of release 1.3's area (175.878 x 99.900 um, 17,570 um2) at a placement density
+of 0.70, at placement and global route only. It routed globally without overflow, but
+the shading unit's gain multiply missed setup by 0.9 ps at placement, and the band
+under the shading tables leaves the 52 pixel inputs 0.144 um apart (Run record of the
+compact part). Budget for a datapath change or a wider pin pitch below 80%.
 
 Clocks
 ~~~~~~

@@ -153,8 +153,8 @@ uncertainty in, on ideal clocks.
      - 2 (M6)
      - 0
    * - Tightest area, share of what detailed routing can fill
-     - 105%, (110.6, 62.7) um, at the mouth of the channel of rows 2 and 3
-     - 110%, (35.3, 67.3) um, in the tables' channel; 0.4% of the die over 100%
+     - 105%, (110.6, 62.7) um, below line buffer 2 by its pin edge
+     - 110%, (35.3, 67.3) um, over the odd table; 0.4% of the die over 100%
      - 93%
    * - Wire length
      - 249,327 um
@@ -170,14 +170,16 @@ uncertainty in, on ideal clocks.
      - 134.0 um (68.1)
 
 The paired row was chosen. It kept the most setup at placement and on the global
-routes, had no overflow and the shorter wire. The flat outline put the odd table's
-own channel at the row's west end, where the shading datapath's wires crossed the
-channel and overflowed M6, and its band of 12.4 um under the tables packs the 52 pixel
-inputs at 4 M4 tracks. In the paired row the worst gcell lies at the mouth of the
-shared channel of line buffers 2 and 3, where the capture flops and their read-data
-wires meet the datapath, and it stays under what detailed routing can fill. The worst
-setup path at placement is the shading unit's gain multiply (``pixels5`` to
-``shaded6``) in every arrangement.
+routes, had no overflow and the shorter wire. In the flat outline the tables no longer
+face each other: its tightest spot lies over the odd table, which the wires between
+the shading datapath and the even table's pins cross on M6, the cause found in the
+routing-capacity record, M6 overflows by 2 tracks, and its band of 12.4 um under the
+tables packs the 52 pixel inputs at 4 M4 tracks. In the paired row the tightest spot
+lies just below line buffer 2, next to its pin edge and the mouth of the channel it
+shares with line buffer 3, and stays under what detailed routing can fill. The worst
+setup path at placement is in the shading unit in every arrangement: the gain
+(``point_gain4`` to ``gain5``) in the paired row, the gain multiply (``pixels5`` to
+``shaded6``) in the others.
 
 At 75% of release 1.3's area, at the same placement density of 0.70, the paired row
 places its cells at 63.4% of the rows that the macros leave and routes globally
