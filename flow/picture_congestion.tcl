@@ -47,9 +47,16 @@ if {$gcell_count == 0} {
 puts "congestion picture: $gcell_count gcells read from $grid_file"
 
 # Draw the M6 heat map around the odd table's bottom edge
-# M6 is the only horizontal layer over the SRAMs, and the hot spot lies on it.
-gui::set_heatmap Routing Layer M6
+# M6 is the only horizontal layer over the SRAMs, and the hot spot lies on it. A
+# reading of a whole floorplan names its layer and asks for the whole die.
+set heat_layer [expr {[info exists ::env(CONGESTION_LAYER)] ? $::env(CONGESTION_LAYER) : "M6"}]
+gui::set_heatmap Routing Layer $heat_layer
 gui::set_heatmap Routing ShowLegend 1
-save_image -area {14 12 70 40} -width 800 -display_option {Layers/* false} \
-    -display_option {{Heat Maps/Routing Congestion} true} $picture_file
+if {[info exists ::env(CONGESTION_WHOLE_DIE)]} {
+    save_image -width 1200 -display_option {Layers/* false} \
+        -display_option {{Heat Maps/Routing Congestion} true} $picture_file
+} else {
+    save_image -area {14 12 70 40} -width 800 -display_option {Layers/* false} \
+        -display_option {{Heat Maps/Routing Congestion} true} $picture_file
+}
 puts "congestion picture: $picture_file"

@@ -170,13 +170,17 @@ uncertainty in, on ideal clocks.
      - 134.0 um (68.1)
 
 The paired row was chosen. It kept the most setup at placement and on the global
-routes, had no overflow and the shorter wire. In the flat outline the tables no longer
+routes, had no overflow and the shorter wire. ``make compact-congestion-pictures``
+draws each reading's M4 and M6 usage; the M6 maps are ``runs/compact_congestion_paired.png``
+and ``runs/compact_congestion_flat.png``. In the flat outline the tables no longer
 face each other: its tightest spot lies over the odd table, which the wires between
 the shading datapath and the even table's pins cross on M6, the cause found in the
 routing-capacity record, M6 overflows by 2 tracks, and its band of 12.4 um under the
 tables packs the 52 pixel inputs at 4 M4 tracks. In the paired row the tightest spot
 lies just below line buffer 2, next to its pin edge and the mouth of the channel it
-shares with line buffer 3, and stays under what detailed routing can fill. The worst
+shares with line buffer 3, where M6 runs fullest over the bottom rows of line buffers 1
+and 2 as the datapath's wires cross them, and it stays under what detailed routing can
+fill. M4, which the macros block, is busiest in the band under the tables. The worst
 setup path at placement is in the shading unit in every arrangement: the gain
 (``point_gain4`` to ``gain5``) in the paired row, the gain multiply (``pixels5`` to
 ``shaded6``) in the others.
