@@ -144,3 +144,17 @@ endef
 compact-hold-readings: compact-place place
 	$(call hold_reading,release_1.3,$(LAYOUT_DIR),,$(LAYOUT_NETLIST))
 	$(call hold_reading,compact,$(COMPACT_LAYOUT_DIR),flow/compact.tcl,$(COMPACT_SYNTH_DIR)/cottbus_dpr.v)
+
+# M4 and M6 congestion maps of the paired and flat arrangements, after make compact-readings
+.PHONY: compact-congestion-pictures
+compact-congestion-pictures:
+	@for trial in paired flat; do for layer in M4 M6; do \
+	  folder=$(COMPACT_DIR)/reading_$$trial; \
+	  echo "layout: congestion picture $$trial $$layer"; \
+	  PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) LAYOUT_DIR=$(abspath $(COMPACT_DIR))/reading_$$trial \
+	    PICTURE_DEF=$(abspath $(COMPACT_DIR))/reading_$$trial/3_place.def \
+	    CONGESTION_GRID=$(abspath $(COMPACT_DIR))/reading_$$trial/reports/reading_congestion_grid.txt \
+	    PICTURE_FILE=$(abspath $(COMPACT_DIR))/reading_$$trial/congestion_$$layer.png CONGESTION_LAYER=$$layer \
+	    CONGESTION_WHOLE_DIE=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture_congestion.tcl \
+	    > $$folder/logs/congestion_$$layer.log 2>&1 || { tail -n 20 $$folder/logs/congestion_$$layer.log; exit 1; }; \
+	done; done
