@@ -516,6 +516,12 @@ same figures.
      - +16.8
      - +5.6
 
+``signoff run signoff/cottbus_dpr_compact.toml --release`` on the same layout ended in
+SIGNOFF PASS with 30 checks and nothing open; its mutant draw caught 26 of 30 at a
+release (the same four survivors as release 1.3) and 20 of 20 in control logic. The
+clean-checkout ``make signoff`` of commit 5cd990c rebuilt the compact layout byte for
+byte (md5 29ecf6c3...).
+
 The worst setup path is a reconstruction filter's sum (``pixel_sum_l6`` to
 ``mean_half_l7``); after the leakage recovery many paths sit at the 25 ps margin. The
 worst hold at FF, in both modes, is a scan connection in the disparity search.

@@ -243,3 +243,12 @@ gives each mode.
      - 0
      - 0
      - 12,433 with macros; 95.1% RVT after recovery (88.4% before)
+   * - Clean-checkout ``make signoff``, `release 1.5 <../doc/release_1.5.rst>`_
+     - 5cd990c
+     - SIGNOFF PASS for all six configurations, DEF record of releases 1.0 to 1.4 equal, own and hand-off checks pass; the compact part's ``--release`` PASS
+     - +30.3 (compact), +30.2 (grade), +107.3 (release 1.3)
+     - 0
+     - func +5.6, shift +5.6 (compact)
+     - 0
+     - 0
+     - 12,433 with macros (compact)
