@@ -115,6 +115,13 @@ set clock_buffer_row_end_keepout {}
 set macro_clock_offset {}
 set macro_clock_skew_limit {}
 
+# SRAM clock pins driven by a clock gate of their own in the RTL, which takes the macro
+# buffer's place, 1, or by the macro buffer, 0
+set macro_clock_gates 0
+
+# Scan chains ordered again after the tree by clock leaf, 1, or kept in placement order, 0
+set scan_order_by_leaf 0
+
 # Timing repair
 # Setup is repaired to a margin, so that the slack left after the tree does not hang on
 # where a repair that only mends misses happens to stop.

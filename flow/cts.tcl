@@ -39,6 +39,8 @@ if {$sinks > 0} {
 
 # Take the SRAM clock pins off the tree
 # The builder would give the macros a tree of their own, clocked well before the flops.
+# Where the RTL gates a macro's clock, the gate's clock input leaves the tree instead,
+# and the gate keeps driving the macro pin.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -46,8 +48,20 @@ foreach inst [$block getInsts] {
     }
     set clock_pin [$inst findITerm clk]
     set net [$clock_pin getNet]
-    $clock_pin disconnect
-    lappend macro_clocks [list $inst $net]
+    set gate ""
+    if {$macro_clock_gates} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "clock: macro [$inst getName] has no clock gate of its own"
+        }
+        set gate [$driver getInst]
+        set gate_clock [$gate findITerm CLK]
+        set net [$gate_clock getNet]
+        $gate_clock disconnect
+    } else {
+        $clock_pin disconnect
+    }
+    lappend macro_clocks [list $inst $net $gate]
 }
 puts "clock: [llength $macro_clocks] macro clock pins taken off the tree"
 detailed_placement
@@ -91,6 +105,8 @@ foreach iterm $roots {
 # much as fifty flops. The buffer taps the free-running tree one stage above the flops, so
 # that its own delay brings the macro level with them. It takes the input net of a leaf
 # buffer of ungated flops, or the net at a clock gate's input, whichever lies nearest.
+# Where the RTL gates a macro's clock, its gate is strong enough to drive the pin, and
+# the gate takes the buffer's place.
 set db [ord::get_db]
 proc tap_candidates {root_net} {
     set candidates {}
@@ -140,7 +156,7 @@ proc tap_candidates {root_net} {
 
 set index 0
 foreach entry $macro_clocks {
-    lassign $entry inst root_net
+    lassign $entry inst root_net gate
     set pin_box [[$inst findITerm clk] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -159,12 +175,18 @@ foreach entry $macro_clocks {
     if {$best eq ""} {
         error "clock: no free-running tree net to hang macro [$inst getName] on"
     }
-    set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] clock_macro_$index]
-    set net [odb::dbNet_create $block clock_macro_net_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $net
-    [$inst findITerm clk] connect $net
+    if {$gate eq ""} {
+        set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] clock_macro_$index]
+        set net [odb::dbNet_create $block clock_macro_net_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $best
+        [$buffer findITerm Y] connect $net
+        [$inst findITerm clk] connect $net
+    } else {
+        set buffer $gate
+        [[$inst findITerm clk] getNet] setSigType CLOCK
+        [$gate findITerm CLK] connect $best
+    }
     set macro_box [$inst getBBox]
     set step [expr {round(($macro_halo + 0.5) * $dbu)}]
     if {2 * $pin_x > [$macro_box xMin] + [$macro_box xMax]} {
@@ -238,6 +260,11 @@ if {$clock_buffer_row_end_keepout ne ""} {
     }
     puts "clock: $moved clock buffers moved off the ends of their row segments"
     detailed_placement
+}
+
+# Order the scan chains by clock leaf where the part asks for it
+if {$scan_order_by_leaf} {
+    source $root_dir/flow/scan_order.tcl
 }
 
 # Rule the whole trunk

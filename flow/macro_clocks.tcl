@@ -1,9 +1,10 @@
 # Macro clock schedule
 
 # An SRAM input needs more hold than a register, which release 1.3 bought with buffers in
-# the channels. Each macro buffer is moved to the tree net that brings its macro clock
-# pin closest to the registers' mean arrival less the offset at FF, while its arrival at
-# SS keeps the skew over registers and macro clock pins within the limit. Arrivals are
+# the channels. Each macro buffer, or the macro's clock gate where the RTL gates its
+# clock, is moved to the tree net that brings its macro clock pin closest to the
+# registers' mean arrival less the offset at FF, while its arrival at SS keeps the skew
+# over registers, macro clock pins and macro clock gates within the limit. Arrivals are
 # read on the placement's wire estimates, where the earliest arrival is the fast
 # corner's and the latest the slow corner's. Wire delay does not scale with the corner,
 # so nearby taps are tried first.
@@ -91,7 +92,8 @@ foreach entry $macro_clocks {
     set inst [lindex $entry 0]
     set macro_pin [get_pins [$inst getName]/clk]
     set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
-    set input [$buffer findITerm A]
+    set input [$buffer findITerm [expr {$macro_clock_gates ? "CLK" : "A"}]]
+    set tap_pin [iterm_pin $input]
     set first_net [$input getNet]
     set own_delay ""
     foreach tree_entry $tree_nets {
@@ -121,8 +123,11 @@ foreach entry $macro_clocks {
         estimate_parasitics -placement
         set fast_offset [expr {$register_fast - [pin_arrival $macro_pin min]}]
         set slow_offset [expr {$register_slow - [pin_arrival $macro_pin max]}]
-        set cost [expr {abs($fast_offset - $macro_clock_offset) \
-            + 2.0 * max(0.0, $slow_earliest - [pin_arrival $macro_pin max])}]
+        set slow_first [pin_arrival $macro_pin max]
+        if {$macro_clock_gates} {
+            set slow_first [expr {min($slow_first, [pin_arrival $tap_pin max])}]
+        }
+        set cost [expr {abs($fast_offset - $macro_clock_offset) + 2.0 * max(0.0, $slow_earliest - $slow_first)}]
         if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $net $fast_offset $slow_offset]
         }
@@ -130,7 +135,7 @@ foreach entry $macro_clocks {
     lassign $best cost net fast_offset slow_offset
     $input disconnect
     $input connect $net
-    puts [format "clock: macro %s tapped from %s, offset %.1f ps FF, %.1f ps SS" \
-        [$inst getName] [$net getName] $fast_offset $slow_offset]
+    puts [format "clock: macro %s tapped from %s, offset %.1f ps FF, %.1f ps SS, tap pin %.1f ps SS" \
+        [$inst getName] [$net getName] $fast_offset $slow_offset [pin_arrival $tap_pin max]]
 }
 estimate_parasitics -placement
