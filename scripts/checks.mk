@@ -7,8 +7,10 @@ UTILIZATION_DEF ?= $(ROUTED_DEF)
 CLOCK_CHECK_SPARES ?=
 CLOCK_CHECK_USED ?=
 CLOCK_CHECK_MODES ?=
+CLOCK_CHECK_MACRO_SLEW ?=
 CLOCK_CHECK = python3 scripts/clock_check.py --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) $(if $(CLOCK_CHECK_SPARES),--spare-map $(CLOCK_CHECK_SPARES)) \
-	$(if $(CLOCK_CHECK_USED),--used-spares $(CLOCK_CHECK_USED)) $(foreach mode,$(CLOCK_CHECK_MODES),--mode $(mode))
+	$(if $(CLOCK_CHECK_USED),--used-spares $(CLOCK_CHECK_USED)) $(foreach mode,$(CLOCK_CHECK_MODES),--mode $(mode)) \
+	$(foreach limit,$(CLOCK_CHECK_MACRO_SLEW),--macro-slew $(limit))
 
 .PHONY: clock-check clock-check-fail utilization utilization-fail
 

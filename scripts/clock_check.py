@@ -60,7 +60,8 @@ def run_report(layout, spef, mode, sdc_files, corner, platform_tcl, free_ports, 
 
 def read_report(path):
     """Parse a clock report into a dict of figures, in ps."""
-    data = {"clocks": {}, "registers": {}, "macros": {}, "port_registers": {}, "slews": [],
+    data = {"clocks": {}, "registers": {}, "macros": {}, "gates": {}, "gated_macros": {},
+            "port_registers": {}, "slews": [],
             "slew_limits": {}, "unclocked": [], "complete": False}
     scale = None
     lines = path.read_text().splitlines()
@@ -75,6 +76,9 @@ def read_report(path):
             data["clocks"][words[1]] = {"period": float(words[2]), "rise": float(words[3])}
         elif kind in ("register", "macro"):
             data[kind + "s"].setdefault(words[1], {})[words[2]] = float(words[3])
+        elif kind == "gate":
+            data["gates"].setdefault(words[1], {})[words[2]] = float(words[3])
+            data["gated_macros"][words[2]] = words[4]
         elif kind == "port_register":
             data["port_registers"].setdefault(words[2], set()).add(words[1])
         elif kind == "slew":
@@ -90,7 +94,7 @@ def read_report(path):
         scale = 1.0
 
     # express every time in ps, latencies net of the clock's rising edge
-    for table in ("registers", "macros"):
+    for table in ("registers", "macros", "gates"):
         for clock, pins in data[table].items():
             rise = data["clocks"].get(clock, {}).get("rise", 0.0)
             for pin in pins:
@@ -136,7 +140,7 @@ def read_used_spares(path):
     return used
 
 
-def judge(data, limits, label):
+def judge(data, limits, label, corner=None):
     """Print the figures of one mode and corner and return the list of failures."""
     failures = []
 
@@ -177,7 +181,25 @@ def judge(data, limits, label):
             if skew > limits["skew"]:
                 failed(f"{clock}: skew {skew:.1f} ps over {limits['skew']:.0f} ps")
 
-        # macro clock pins against the register mean, and the skew over both
+        # clock gates that clock a macro, against the register mean; other gates are listed
+        gates = {}
+        other_gates = []
+        for pin, value in sorted(data["gates"].get(clock, {}).items()):
+            macro = data["gated_macros"].get(pin, "-")
+            offset = f", {value - means[clock]:+6.1f} ps from the register mean" if clock in means else ""
+            if not math.isfinite(value):
+                failed(f"{clock}: clock gate {pin} has no clock arrival")
+            elif macro == "-":
+                other_gates.append(value)
+            else:
+                print(f"  {clock:8s} macro gate {pin} {value:7.1f} ps{offset}, clocks {macro}")
+                gates[pin] = value
+        if other_gates:
+            print(f"  {clock:8s} {len(other_gates)} other clock gates  min {min(other_gates):7.1f}  "
+                  f"max {max(other_gates):7.1f} ps, their registers judged above")
+
+        # macro clock pins against the register mean, and the skew over registers, macro
+        # gates and macro clock pins
         macros = data["macros"].get(clock, {})
         untimed = sorted(pin for pin, value in macros.items() if not math.isfinite(value))
         if untimed:
@@ -190,10 +212,12 @@ def judge(data, limits, label):
             offset = f", {value - mean:+6.1f} ps from the register mean" if mean is not None else ", no registers"
             print(f"  {clock:8s} macro {pin} {value:7.1f} ps{offset}")
         arrivals = [(value, pin, "macro") for pin, value in macros.items()]
+        arrivals += [(value, pin, "macro gate") for pin, value in gates.items()]
         arrivals += [(value, pin, "register") for pin, value in pins.items()]
         earliest, latest = min(arrivals), max(arrivals)
         skew = latest[0] - earliest[0]
-        print(f"  {clock:8s} {len(pins):6d} registers and {len(macros)} macros  min {earliest[0]:7.1f}  "
+        gate_words = f", {len(gates)} macro gates" if gates else ""
+        print(f"  {clock:8s} {len(pins):6d} registers{gate_words} and {len(macros)} macros  min {earliest[0]:7.1f}  "
               f"max {latest[0]:7.1f}  skew {skew:6.1f} ps")
         if skew > limits["skew"]:
             ends = []
@@ -233,6 +257,18 @@ def judge(data, limits, label):
                    for clock, pins in data["macros"].items() if pin in pins]
     for pin, clock in macro_ports:
         print(f"  macro on a port path: {pin} ({clock}), not judged")
+
+    # clock slew at each macro clock pin, against the corner's limit where one is given
+    macro_pins = {pin for pins in data["macros"].values() for pin in pins}
+    macro_slews = sorted((pin, slew) for pin, slew, _ in data["slews"] if pin in macro_pins)
+    slew_limit = limits["macro_slew"].get(corner) if corner else None
+    if slew_limit is not None and len(macro_slews) != len(macro_pins):
+        failed(f"{len(macro_pins) - len(macro_slews)} macro clock pins have no slew in the report")
+    for pin, slew in macro_slews:
+        bound = f" (limit {slew_limit:.0f} ps)" if slew_limit is not None else ""
+        print(f"  macro clock pin {pin} slew {slew:.1f} ps{bound}")
+        if slew_limit is not None and slew > slew_limit:
+            failed(f"macro clock pin {pin} slew {slew:.1f} ps over {slew_limit:.0f} ps at {corner}")
 
     # clock slew at every tree pin
     if not data["slews"]:
@@ -275,6 +311,8 @@ def main():
     parser.add_argument("--port-offset", type=float, default=PORT_OFFSET_LIMIT_PS,
                         help="largest distance of a port register from its clock's mean arrival, ps")
     parser.add_argument("--slew", type=float, help="clock slew limit in ps, tighter than the constraints'")
+    parser.add_argument("--macro-slew", action="append", default=[],
+                        help="CORNER=PS, slew limit at the macro clock pins at that corner")
     parser.add_argument("--spare-map", type=Path,
                         help="spare map (CSV); its flops may have their clock pin tied low")
     parser.add_argument("--used-spares", type=Path,
@@ -292,10 +330,14 @@ def main():
         spare_flops -= used
         print(f"clock_check: {len(used)} of them used in {args.used_spares.name}, {len(spare_flops)} may have a tied clock")
     limits = {"insertion": dict(INSERTION_LIMITS_PS), "skew": args.skew,
-              "port_offset": args.port_offset, "slew": args.slew, "spare_flops": spare_flops}
+              "port_offset": args.port_offset, "slew": args.slew, "spare_flops": spare_flops,
+              "macro_slew": {}}
     for text in args.insertion:
         clock, value = name_value(text, "--insertion")
         limits["insertion"][clock] = float(value)
+    for text in args.macro_slew:
+        corner, value = name_value(text, "--macro-slew")
+        limits["macro_slew"][corner] = float(value)
 
     # judge reports already written
     if args.report:
@@ -305,7 +347,8 @@ def main():
             if not Path(path).is_file():
                 fail(f"no clock report {path}")
             print(f"{label}:")
-            failures += judge(read_report(Path(path)), limits, label)
+            corner = label.rsplit("_", 1)[-1] if "_" in label else None
+            failures += judge(read_report(Path(path)), limits, label, corner)
         if failures:
             print(f"clock_check: FAIL, {len(failures)} findings")
             return 1
@@ -365,7 +408,7 @@ def main():
             print(f"  FAIL openroad exited with {status}, see {log}")
             failures.append(f"{label}: the report could not be made")
             continue
-        failures += judge(read_report(report), limits, label)
+        failures += judge(read_report(report), limits, label, corner)
 
     if failures:
         print(f"clock_check: FAIL, {len(failures)} findings")

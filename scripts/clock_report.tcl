@@ -103,6 +103,32 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 puts "clock_report: $register_count register clock pins"
 
+# Report each clock gate's clock pin, with the macro that its output clocks, if any
+proc gated_macro {pin} {
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[is_macro $cell]} {
+      return [get_full_name $cell]
+    }
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set macro [gated_macro $output]
+        if {$macro ne "-"} {
+          return $macro
+        }
+      }
+    }
+  }
+  return "-"
+}
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+  set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
+  set gated_pin [get_pins -of_objects $cell -filter "direction == output"]
+  foreach clock [get_property $clock_pin clocks] {
+    puts $report "gate [get_name $clock] [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise] [gated_macro $gated_pin]"
+  }
+}
+
 # Report each clock once the arrivals have timed it; waveforms are in seconds
 foreach clock [all_clocks] {
   if {[get_property $clock is_virtual]} continue
