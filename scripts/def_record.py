@@ -12,6 +12,7 @@ RELEASES = (
     ("1.2", "build/spares/layout/final.def"),
     ("1.3", "build/eco2/layout/final.def"),
     ("1.4", "build/grade900/final/final.def"),
+    ("1.5", "build/compact/final/final.def"),
 )
 
 
