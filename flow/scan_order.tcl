@@ -152,6 +152,8 @@ proc remove_unloaded {net} {
 }
 
 # Stitch the chains in the new order
+# A chain starts on the net that fed its first flop's scan input, and ends where its
+# last flop's output went, at the scan output port or at the input of the port's buffer.
 set chain_stream [open $chain_path w]
 puts $chain_stream "# Scan chains of $design, written by flow/scan_order.tcl after the clock tree"
 puts $chain_stream "# chain INDEX SCAN_IN SCAN_OUT FLOPS POLARITY, then the flops from scan_in to scan_out"
@@ -159,8 +161,18 @@ puts $chain_stream "# Each flop inverts, so scan_out is scan_in delayed by FLOPS
 set removed_buffers [llength [$block getInsts]]
 foreach chain $ordered_chains {
     lassign $chain index input_name output_name order
-    set input_port [$block findBTerm $input_name]
     set output_port [$block findBTerm $output_name]
+    set members [lindex $chains [lsearch -exact -index 0 $chains $index] 4]
+    set start_net [[[lindex $members 0] findITerm SI] getNet]
+    if {$start_net eq "NULL"} {
+        error "scan: the first flop of chain $index has no scan input"
+    }
+    set end_pin $output_port
+    set port_driver [[$output_port getNet] getFirstOutput]
+    if {$port_driver ne "NULL" && [string match BUF* [[[$port_driver getInst] getMaster] getName]]} {
+        set end_pin [[$port_driver getInst] findITerm A]
+    }
+    set old_output [$end_pin getNet]
     set old_nets {}
     foreach inst $order {
         set scan_input [$inst findITerm SI]
@@ -169,10 +181,9 @@ foreach chain $ordered_chains {
             $scan_input disconnect
         }
     }
-    set old_output [$output_port getNet]
-    $output_port disconnect
+    $end_pin disconnect
 
-    set previous [$input_port getNet]
+    set previous $start_net
     foreach inst $order {
         [$inst findITerm SI] connect $previous
         set output [$inst findITerm QN]
@@ -182,10 +193,15 @@ foreach chain $ordered_chains {
             $output connect $previous
         }
     }
-    $output_port connect $previous
+    $end_pin connect $previous
 
-    foreach net [concat $old_nets [list $old_output]] {
-        if {$net ne "NULL" && [$net getName] ne [$previous getName]} {
+    set kept [list [$previous getName] [$start_net getName]]
+    set old_names [lsort -unique [lmap net [concat $old_nets [list $old_output]] {
+        expr {$net eq "NULL" ? "" : [$net getName]}
+    }]]
+    foreach name $old_names {
+        set net [$block findNet $name]
+        if {$name ne "" && $name ni $kept && $net ne "NULL"} {
             remove_unloaded $net
         }
     }
