@@ -114,10 +114,17 @@ include tools/table_abandon.mk
 # The 900 MHz grade (release 1.4): release 1.3's function laid out again for 900 MHz
 include tools/grade900.mk
 include tools/compact.mk
+
+# The low-power part (release 1.6): the compact part with the low-power patch
+include low_power/low_power.mk
+include tools/low_power_bench.mk
+include tools/low_power.mk
+include scripts/low_power_checks.mk
 include scripts/compact_checks.mk
 include scripts/grade900_checks.mk
 include scripts/def_record.mk
 include scripts/hold_classes.mk
+include scripts/power_readings.mk
 
 # Continuous integration: the bench, coverage and mutants, the flow through placement, equivalence
 # of the placed netlist, the early sign-off of the placed layout and the own checks
@@ -125,18 +132,20 @@ PLACED_DEF := build/layout/3_place.def
 PLACED_NETLIST := build/layout/3_place.v
 SIGNOFF_CONFIG := signoff/cottbus_dpr.toml
 
-.PHONY: ci model-test bench-signoff lock-spares lock-compact early-signoff
+.PHONY: ci model-test bench-signoff lock-spares lock-compact lock-low-power early-signoff
 
 ECO1_SIGNOFF_CONFIG := signoff/cottbus_dpr_eco1.toml
 SPARES_SIGNOFF_CONFIG := signoff/cottbus_dpr_spares.toml
 ECO2_SIGNOFF_CONFIG := signoff/cottbus_dpr_eco2.toml
 GRADE900_SIGNOFF_CONFIG := signoff/cottbus_dpr_900.toml
 COMPACT_SIGNOFF_CONFIG := signoff/cottbus_dpr_compact.toml
+LOW_POWER_SIGNOFF_CONFIG := signoff/cottbus_dpr_low_power.toml
 
 ci: model-test bench-signoff bench-signoff-eco1 lock-spares bench-signoff-eco2 lock-grade900 store-check-fault vt-check-bad clock-wires-bad \
 	spare-check-bad clock-check-spares-bad spare-check-used-bad clock-check-used-bad \
 	grade900-design-check grade900-design-check-bad period-literals period-literals-bad ir-figures-bad \
 	lock-compact table-abandon table-abandon-fault hold-classes-bad clock-check-macros-bad \
+	lock-low-power low-power-bench low-power-bench-faults low-power-mutants clock-check-gates-bad \
 	layout check-floorplan-bad check-floorplan-outline-bad check-floorplan-spares-bad check-floorplan-used-bad \
 	check-floorplan-compact-bad early-signoff
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
@@ -175,6 +184,11 @@ lock-grade900: eco2-src
 lock-compact: eco2-src
 	signoff run $(COMPACT_SIGNOFF_CONFIG) --only lock,design --out build/signoff/ci_lock_compact
 
+# The low-power part has release 1.3's bench on its own RTL, whose coverage and mutants the
+# sign-off judges; CI reads its lock and design description, and its own bench runs apart
+lock-low-power: eco2-src low-power-src
+	signoff run $(LOW_POWER_SIGNOFF_CONFIG) --only lock,design --out build/signoff/ci_lock_low_power
+
 early-signoff: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early
 
@@ -182,8 +196,8 @@ early-signoff: place
 # project's own checks of what the command does not measure, for release 1.0, for
 # ECO 1 on its routed database (release 1.1), for the spare cells on that (release
 # 1.2), for ECO 2 in metal on the spare layout (release 1.3), for the 900 MHz grade
-# (release 1.4) and for the compact part (release 1.5). The routed DEFs of releases 1.0
-# to 1.4 must equal the record. Routing adds
+# (release 1.4), for the compact part (release 1.5) and for the low-power part (release
+# 1.6). The routed DEFs of releases 1.0 to 1.5 must equal the record. Routing adds
 # buffers, so the final utilization is held only loosely here; the starting 54% is held
 # by the floorplan check.
 UTILIZATION_MAX ?= 60
@@ -192,7 +206,7 @@ UTILIZATION_MAX ?= 60
 
 signoff: synth routed check-floorplan own-checks eco1 own-checks-eco1 handoff-eco1 spares own-checks-spares handoff-spares \
 	eco2 own-checks-eco2 handoff-eco2 grade900 own-checks-grade900 handoff-grade900 \
-	compact own-checks-compact handoff-compact
+	compact own-checks-compact handoff-compact low-power own-checks-low-power handoff-low-power
 	$(MAKE) def-check
 	$(MAKE) def-check-bad
 	signoff run $(SIGNOFF_CONFIG) -j 8
@@ -223,6 +237,13 @@ signoff: synth routed check-floorplan own-checks eco1 own-checks-eco1 handoff-ec
 	$(MAKE) check-floorplan-compact-bad
 	$(MAKE) utilization-compact-bad
 	$(MAKE) worst-paths-compact
+	$(MAKE) power-readings-compact
+	$(MAKE) power-readings-bad
+	signoff run $(LOW_POWER_SIGNOFF_CONFIG) -j 8
+	$(MAKE) handoff-check-low-power
+	$(MAKE) spare-check-low-power-bad
+	$(MAKE) worst-paths-low-power
+	$(MAKE) power-readings-low-power
 
 own-checks: routed
 	$(MAKE) vt-check VT_NETLIST=build/layout/final.def

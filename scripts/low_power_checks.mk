@@ -1,6 +1,8 @@
 # Checks of the low-power part
 
-LOW_POWER_CHECK_SETTINGS := --settings flow/config.tcl --part-settings flow/low_power.tcl
+# The part's settings file reads the compact part's, whose outline, utilization and pin
+# settings these checks take; its own lines concern the clock tree and scan order.
+LOW_POWER_CHECK_SETTINGS := --settings flow/config.tcl --part-settings flow/compact.tcl
 LOW_POWER_CHECK_DIR ?= $(LOW_POWER_DIR)/checks
 LOW_POWER_MAP = $(LOW_POWER_FINAL_DIR)/spare_map.csv
 LOW_POWER_CASES := tests/low_power
@@ -72,7 +74,7 @@ hold-classes-low-power: low-power
 LOW_POWER_HANDOFF_DIR = $(LOW_POWER_DIR)/handoff
 LOW_POWER_HANDOFF_ARGS = LAYOUT_DIR=$(LOW_POWER_FINAL_DIR) HANDOFF_DIR=$(LOW_POWER_HANDOFF_DIR) \
 	HANDOFF_LAYOUT_DONE=$(LOW_POWER_FINAL_DIR)/final.done $(LOW_POWER_PART) LAYOUT_SDC=constraints/cottbus_dpr_flow.sdc \
-	HANDOFF_PART_SETTINGS=flow/low_power.tcl SYNTH_DIR=$(LOW_POWER_SYNTH_DIR) SYNTH_FILES="$(LOW_POWER_RTL_FILES)"
+	HANDOFF_PART_SETTINGS=flow/compact.tcl SYNTH_DIR=$(LOW_POWER_SYNTH_DIR) SYNTH_FILES="$(LOW_POWER_RTL_FILES)"
 
 handoff-low-power: low-power
 	$(MAKE) handoff $(LOW_POWER_HANDOFF_ARGS)
@@ -89,10 +91,14 @@ handoff-check-low-power: handoff-low-power handoff-ir-low-power
 	  HANDOFF_VT_NETLISTS="$(LOW_POWER_SYNTH_DIR)/cottbus_dpr.v $(LOW_POWER_FINAL_DIR)/final.v $(LOW_POWER_HANDOFF_DIR)/cottbus_dpr.v"
 	cmp $(LOW_POWER_MAP) $(LOW_POWER_HANDOFF_DIR)/cottbus_dpr.spare_map.csv
 
-# Worst paths of the low-power layout on its sign-off parasitics
+# Worst paths of the low-power layout on its sign-off parasitics, and those through the
+# macro clock gates, whose enables are timed to the gates' early clock pins
 worst-paths-low-power:
 	$(MAKE) worst-paths ROUTED_DEF=$(LOW_POWER_FINAL_DIR)/final.def WORST_PATHS_DIR=$(LOW_POWER_DIR)/worst_paths \
 	  SIGNOFF_PARASITICS=$(LOW_POWER_SIGNOFF)/parasitics
+	$(MAKE) worst-paths ROUTED_DEF=$(LOW_POWER_FINAL_DIR)/final.def WORST_PATHS_DIR=$(LOW_POWER_DIR)/worst_paths_gates \
+	  SIGNOFF_PARASITICS=$(LOW_POWER_SIGNOFF)/parasitics WORST_PATHS_THROUGH="*.u_clock_gate.u_icg" WORST_PATHS_SETUP_COUNT=7 \
+	  WORST_PATHS_HOLD_COUNT=7
 
 
 # Expect a report with the macro gates and pins on time to pass, one whose even-table
@@ -129,3 +135,16 @@ clock-check-gates-bad:
 	else \
 		echo "clock-check-gates-bad: the macro pin slew was not refused"; exit 1; \
 	fi
+
+# Power after each change: the sign-off's power check on each step's routed layout, with
+# the readings, after make low-power-steps
+.PHONY: low-power-step-power
+low-power-step-power:
+	@for step in gates reads; do \
+	  signoff run $(LOW_POWER_SIGNOFF_CONFIG) --only power -D layout=build/low_power/step_$$step/layout \
+	    --out build/signoff/low_power_step_$$step | tail -n 3 || exit 1; \
+	  $(MAKE) --no-print-directory power-readings POWER_DIR=build/signoff/low_power_step_$$step \
+	    READINGS_DEF=build/low_power/step_$$step/layout/final.def \
+	    READINGS_OUT=build/low_power/step_$$step/power_readings.txt > /dev/null || exit 1; \
+	  grep "^total" build/low_power/step_$$step/power_readings.txt | tail -n 1; \
+	done
