@@ -91,13 +91,13 @@ handoff-check-low-power: handoff-low-power handoff-ir-low-power
 	  HANDOFF_VT_NETLISTS="$(LOW_POWER_SYNTH_DIR)/cottbus_dpr.v $(LOW_POWER_FINAL_DIR)/final.v $(LOW_POWER_HANDOFF_DIR)/cottbus_dpr.v"
 	cmp $(LOW_POWER_MAP) $(LOW_POWER_HANDOFF_DIR)/cottbus_dpr.spare_map.csv
 
-# Worst paths of the low-power layout on its sign-off parasitics, and those through the
-# macro clock gates, whose enables are timed to the gates' early clock pins
+# Worst paths of the low-power layout on its sign-off parasitics, and those into the
+# macro clock gates' enables, which are timed to the gates' early clock pins
 worst-paths-low-power:
 	$(MAKE) worst-paths ROUTED_DEF=$(LOW_POWER_FINAL_DIR)/final.def WORST_PATHS_DIR=$(LOW_POWER_DIR)/worst_paths \
 	  SIGNOFF_PARASITICS=$(LOW_POWER_SIGNOFF)/parasitics
 	$(MAKE) worst-paths ROUTED_DEF=$(LOW_POWER_FINAL_DIR)/final.def WORST_PATHS_DIR=$(LOW_POWER_DIR)/worst_paths_gates \
-	  SIGNOFF_PARASITICS=$(LOW_POWER_SIGNOFF)/parasitics WORST_PATHS_THROUGH="*.u_clock_gate.u_icg" WORST_PATHS_SETUP_COUNT=7 \
+	  SIGNOFF_PARASITICS=$(LOW_POWER_SIGNOFF)/parasitics WORST_PATHS_TO="*u_clock_gate.u_icg/ENA" WORST_PATHS_SETUP_COUNT=7 \
 	  WORST_PATHS_HOLD_COUNT=7
 
 

@@ -52,6 +52,11 @@ if {[info exists ::env(PATHS_THROUGH)] && $::env(PATHS_THROUGH) ne ""} {
     set through [list -through [get_cells $::env(PATHS_THROUGH)]]
     puts "worst_paths: through the cells $::env(PATHS_THROUGH)"
 }
+# Keep to the paths that end on the named pins where a pattern is given
+if {[info exists ::env(PATHS_TO)] && $::env(PATHS_TO) ne ""} {
+    set through [list -to [get_pins $::env(PATHS_TO)]]
+    puts "worst_paths: to the pins $::env(PATHS_TO)"
+}
 report_checks -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack {*}$through \
     -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 1 > $::env(PATHS_REPORT)
 
