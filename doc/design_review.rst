@@ -609,3 +609,77 @@ the release note of release 1.5.
      - Hand-off check of the LEF pins against the stated pitch of each edge, with its bad
        input ``handoff-check-pitch-bad`` (the old and a too-narrow statement); Integration
        notes
+
+Low-power part
+--------------
+
+The plan of the low-power part (release 1.5's layout with the macro clocks gated and
+the tables read only where their address changes) was reviewed against release 1.5's
+project, the requirements, the locked limits, the compact part's plan and review and
+the kit's SRAM and sequential Liberty views before the part's RTL and flow were
+written, by reading and arithmetic alone. Each finding below names the test or run that
+covers it. The figures come from the low-power part's run record and the sign-off of
+``signoff/cottbus_dpr_low_power.toml`` named in the release note of release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The project's clock-gate wrapper holds only the smallest gate, ICGx1. Driving a
+       macro's 25 fF clock pin alone it gives about 330 ps of slew and 170 ps of delay
+       at SS, over Liberty's limit and the macro's own slew tables (227 ps), and about
+       220 ps at TT against sign-off's clock-pin limit, so every gated macro would fail
+       the clock and electrical checks.
+     - serious
+     - The gate never drives the pin through the small cell: the macro gate has a
+       wrapper of its own (``dpr_macro_clock_gate``) with the strongest gate cell,
+       ICGx8DC (LVT), placed on the macro's pin side. The schedule counts the gate's
+       delay and holds the gate's own arrival within the skew. The slew at every macro
+       clock pin is checked at TT (60 ps) and SS (227 ps).
+     - Own clock check with macro gates and macro pins, their arrival and slew
+       (``make own-checks-low-power``, bad input ``clock-check-gates-bad``); sign-off
+       ``clocks`` and ``electrical``
+   * - P2
+     - A probe that counts accesses at the macro's clock does not see a gate whose
+       enable is tied high: the tables are clocked in every cycle while ``ce`` still
+       follows the rule, every bench passes, and only the power of a routed layout
+       shows the loss.
+     - minor
+     - The probe counts every rising edge at each macro's clock pin and every access,
+       per row, in both macro models, and the bench requires edges equal to accesses,
+       with no edge while ``ce_in`` is low.
+     - Own bench ``make low-power-bench`` on the patched RTL (pass) and
+       ``make low-power-bench-faults`` with the enable tied high and one cycle late
+       (fail); ``make low-power-mutants``
+   * - P3
+     - Each table's address changes every 16 beats, not every 8: the even address is
+       ``(h + 8) / 16``, the odd ``h / 16``. Reading both at every point boundary is
+       correct but makes 32 or 33 reads per 512-column row where 16 or 17 suffice.
+     - minor
+     - Each table has its own read flag: the first beat of a row, or a change of its
+       own address.
+     - Own bench: reads per table and row against the rule (16 or 17 for 512 columns,
+       17 even and 16 odd in the bench's 512-column rows)
+   * - P4
+     - The plan expected little from the line buffers' gates, but the workload also
+       holds the reset, the table load, the padding, the flush and the final register
+       reads, an estimated 15 to 18% of idle cycles (about 1.6 to 1.9 mW), and the
+       budget stood on the tables alone.
+     - minor
+     - Estimate corrected from the readings: the line buffers are accessed in 79.8% of
+       the workload's cycles, so their gates save about 2.2 mW.
+     - Macro duties in the run record (``make power-readings-compact``); sign-off
+       ``power`` of the step with the gates alone and of the part
+   * - P5
+     - The enable's setup loss was given as the schedule's offset alone, but the gate's
+       clock pin also runs ahead of the macro pin by the gate's delay.
+     - minor
+     - The gate's arrival is reported and held in the skew; the enable paths are timed
+       to the gate's clock pin and listed among the worst paths.
+     - Worst gate-enable paths at SS in the run record; sign-off ``slack``

@@ -637,6 +637,103 @@ kind. None is used. Its revision group reads 0x03, and ``ID`` reads 0x44505203, 
 release 1.3, because ``ID`` names the function. Of its 36,751 logic cells, 95.1% are
 RVT, with no SLVT, after leakage recovery took 2,391 LVT cells back to RVT.
 
+Low-power part
+--------------
+
+Release 1.6 is the low-power part: release 1.3's function at the ports at 800 MHz,
+with the compact part's ports, pins, pin order and outline (175.878 x 106.650 um), so
+it drops into the compact part's place without a change to the SoC's floorplan or
+routing. Its cells, clock tree and routing are its own, so use its own views, which
+``make handoff-low-power`` writes into ``build/low_power/handoff/`` with its spare map.
+After its sign-off, ``make handoff-ir-low-power`` adds its IR drop figures. Everything
+in this document applies to the low-power part as to the compact part unless this
+section says otherwise.
+
+Clocks
+~~~~~~
+
+Drive the clocks as for the compact part. Each SRAM macro is clocked through a clock
+gate of its own that opens only in a cycle that accesses it, and every gate opens while
+``scan_en`` is high. Balance the SoC's clock to the part's own arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean arrival (ps)
+     - ``reg_clk`` mean arrival (ps)
+     - ``clk`` registers, nominal late arrival (ps)
+     - Timing view's ``clk`` latency, min and max (ps)
+   * - SS
+     - 209.5
+     - 216.6
+     - 208.6 to 231.9
+     - 177.4, 225.7
+   * - TT
+     - 157.5
+     - 160.8
+     - 154.9 to 173.8
+     - 134.3, 170.3
+   * - FF
+     - 128.8
+     - 129.5
+     - 124.4 to 143.1
+     - 109.2, 141.4
+
+The figures are taken as in the table of `Clock latency`_, from the part's sign-off,
+its clock check and its timing views. The macro clock pins come level with the
+registers' mean or after it (up to 22 ps at SS, 15 ps at FF), and the gates' clock pins
+19 to 38 ps before it at SS; the skew over registers, macro gates and macro clock pins
+is 59.7 ps at SS. The port registers lie within 9.9 ps of the mean.
+
+Scan
+~~~~
+
+The low-power part has 8 chains (``build/low_power/final/scan_chains.txt``), ordered
+by clock leaf within each chain after the clock tree. Chains 0 to 2 hold 936 flops and
+give out their input true, and chains 3 to 7 hold 935 flops and invert. Its 56 spare
+flops are on no chain.
+
+Supply and power
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact part (release 1.5)
+     - Low-power part (release 1.6)
+   * - Block power on the workload, TT
+     - 56.25 mW
+     - 49.80 mW
+   * - Of which the macros' fixed share
+     - 25.0 mW
+     - 25.0 mW
+   * - Standard-cell leakage at TT
+     - 9.36 uW
+     - 9.57 uW
+   * - Macro leakage at TT
+     - 902 uW
+     - 902 uW
+   * - Static IR drop inside the block
+     - 1.30% (VSS), 1.27% (VDD)
+     - 1.17% (VSS), 1.18% (VDD)
+
+The supply grid is the compact part's. The deepest VDD drop is at a leaf clock buffer
+and the deepest VSS drop at line buffer 0, so the SoC's share of the 2% budget is 0.82%
+(5.7 mV of the 0.7 V supply). The power saved depends on the traffic: a line buffer
+draws its clock energy only in cycles with an input beat, and a table only on a row's
+first beat and every 16 beats after, so a stream with gaps or long blanking draws less
+than the workload's figure, and a stream of back-to-back frames about the same.
+
+Spare cells and Vt
+~~~~~~~~~~~~~~~~~~
+
+The low-power part holds 28 clusters (504 spare and tie cells, 56 of them flops), placed
+by release 1.2's rules: every register lies within 28.2 um of a cluster holding every
+kind. None is used. Its revision group reads 0x03, and ``ID`` reads 0x44505203. Of its
+36,949 logic cells, 94.6% are RVT, with no SLVT.
+
 What was not checked
 --------------------
 

@@ -526,6 +526,12 @@ in the same ``clk`` cycle, returns SLVERR and changes neither the table nor
 Padding and flush beats never read the table, so table access during a frame flush
 succeeds. The table contents are undefined after power-up and kept through reset.
 
+The low-power part (release 1.6) reads each half of the table only on the first beat
+of a row and on the beats where that half's address changes, and uses the word it
+holds for the other beats. This is internal and changes nothing at the ports: table
+commands between frames, their responses, ``TABLE_DATA`` and every output pixel are as
+above, since the first beat of each row reads again after any table command or reset.
+
 Register clock
 --------------
 

@@ -1104,3 +1104,167 @@ check starts from release 1.3's routed layout and keeps ports and pin order. A g
 holds ``bench_latency_excess_cycles`` at exactly 31. The project's own checks run on
 the compact layout with the part's settings, and its hand-off views come from its
 layout.
+
+Low-power part
+--------------
+
+The camera's power budget is set by the ISP's sustained readout, so the next part
+lowers the block's power on the workload. The low-power part implements release 1.3's
+function at the ports on the compact part's outline, pins, pin order and macro row at
+800 MHz, and draws at most 53.4 mW on the workload at TT, 5% below the compact part's
+56.25 mW. It changes the RTL where the power goes, as a patch of its own, and lays the
+block out again. It ships as release 1.6, and releases 1.0 to 1.5 stay as they are.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The compact part's sign-off power report gives 56.25 mW on the workload at TT. Of this,
+25.0 mW is the limits' fixed share of the seven macros (3 mW for each 256x64 and 5 mW
+for each 256x128 instance), which no design change moves, and 16.0 mW comes from the
+macros' own Liberty views. Both views put 1.345 pJ on every transition of ``clk`` with
+no condition on ``ce_in``, and 0.013 pJ on a transition of any other input, so each
+macro draws 2.15 mW at 800 MHz whether it is accessed or not. The rest of the block
+draws 15.2 mW: 4.7 mW in the clock network (free-running tree 1.8 mW, the synthesis's
+1,183 clock gates 2.7 mW), 3.8 mW in the disparity search, 3.3 mW in reconstruction,
+and 0.9 mW of leakage, nearly all in the macros.
+
+On the workload the line buffers are accessed in 79.8% of the cycles and the tables in
+71.1%, but each table's address changes only every 16 beats. The access duty of each
+macro, the power of each unit and the enable duty of every clock gate are in the
+low-power part's run record (``make power-readings``). 97.6% of the working registers
+already sit behind a clock gate, 963 of the 1,184 gates are enabled 80% of the time,
+and 44 gates with 256 registers (the table read-back path) are never enabled. No
+register group was found that runs free while it holds its value, so the changes
+below concern the macros alone.
+
+What stays
+~~~~~~~~~~
+
+Every target of the compact part stays: ``clk`` at 1.25 ns and ``reg_clk`` at 2.5 ns
+at SS 0.63 V 100 C with 5% OCV, 35 ps setup and 8 ps hold uncertainty, hold met at FF
+in both modes, insertion within 350 ps on ``clk`` and 420 ps on ``reg_clk``, skew
+within 80 ps, the port budgets, 8 balanced scan chains shifted at 100 MHz, signals on
+M1 to M7 and the supply on M8 and M9, static drop within 2% per rail, no SLVT cell and
+at least 30% RVT, the compact outline (18,757 um2), and release 1.3's ports and pin
+order. ``ID`` reads 0x44505203 and ``LATENCY_EXCESS`` is 31 cycles, since the function
+at the ports is release 1.3's.
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact part (release 1.5)
+     - Low-power part (release 1.6)
+   * - Table reads
+     - both tables on every input beat
+     - each table on the first beat of a row and on each beat where its own address
+       changes; the wrapper's held word serves the other beats
+   * - Macro clocks
+     - free-running at every macro, each pin driven by an LVT buffer
+     - each macro clocked through a clock gate of its own, enabled by its access; the
+       gate (ICGx8DC, LVT) drives the pin alone
+   * - Wrapper capture registers
+     - load after a read
+     - unchanged
+   * - Scan order
+     - stitched after global placement, by position
+     - ordered again after the clock tree by clock leaf within each chain
+   * - RTL
+     - release 1.3's
+     - release 1.3's with the low-power patches in ``low_power/``
+   * - Flow settings
+     - ``flow/config.tcl``, then ``flow/compact.tcl``
+     - ``flow/config.tcl``, then ``flow/low_power.tcl``, which reads
+       ``flow/compact.tcl``
+   * - Sign-off configuration
+     - ``signoff/cottbus_dpr_compact.toml``
+     - ``signoff/cottbus_dpr_low_power.toml``
+   * - Build folder
+     - ``build/compact``
+     - ``build/low_power``
+
+Table-read rule
+~~~~~~~~~~~~~~~
+
+With ``h`` the column-pair count of a beat (half the first column plus the beat's
+pair), the even table's address is ``(h + 8) / 16`` and the odd table's ``h / 16``,
+rounded down. Each moves on once every 16 beats, at different beats. Each table is
+read on a beat with an input role when the beat is the first of its row, or when the
+low four bits of its own sum (``h + 8`` or ``h``) are zero, which is where its address
+differs from the beat before. A 512-column row then makes 16 or 17 reads of each table
+instead of 256. The enable is built from stage-1 registers through a 4-bit sum and a
+compare.
+
+The wrapper's capture register already holds the last word read, and the stage-3
+registers take the wrapper's output on every beat, so a beat that does not read sees
+the word that a read would give. That holds only while nothing else has read or written
+the macro since, so the first beat of a row always reads. Register-port table commands
+are executed only while no frame is active, and reset empties the pipeline, so the
+first read after either is a row's first beat. The rule is internal and changes nothing
+at the ports (Interface, Shading table access).
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper passes its macro's clock through ``dpr_macro_clock_gate``, enabled by
+the wrapper's ``ce``, so the macro sees a clock edge only in a cycle that accesses it.
+The wrapper's pending and capture registers stay on the free-running clock. The
+project's clock-gate wrapper holds the smallest gate, which would drive the macro's
+25 fF clock pin with about 330 ps of slew at SS. The macro gate therefore has a wrapper
+of its own with the strongest gate cell, ICGx8DC (LVT), which drives the pin alone with
+about 40 ps of delay and 34 ps of slew at SS on the routed layout. In scan shift the gates open
+through their test enable, tied to ``scan_en``, as every clock gate of the design does,
+and shift is timed with them.
+
+The enable is the macro's ``ce``: for the line buffers a register and one gate, for the
+tables the read rule above. Its setup is timed to the gate's clock pin, which runs
+ahead of the macro pin by the gate's delay.
+
+Macro clock schedule
+~~~~~~~~~~~~~~~~~~~~
+
+The compact part's schedule moves from the macro buffer to the gate's clock input: the
+clock tree stage takes each gate off the tree before the tree is built, puts it on the
+side of the macro that its pins face, and hangs it on the free-running tree net that
+brings the macro pin closest to the registers' mean less 30 ps at FF, with the gate's
+delay included. The gate's clock pin also counts in the skew, and it comes a gate's
+delay ahead of the macro pin, so the skew over registers, macro gates and macro clock
+pins is held within 55 ps at SS on the placement, since a layout held to 70 ps came
+out at 89.3 ps on the routed wires. With the gate's delay and the tree's levels
+the macro pins end up level with the registers or a little after them (+7 to +15 ps
+at FF), where the compact part had them 18 to 26 ps ahead.
+
+Scan order
+~~~~~~~~~~
+
+Scan chains are stitched after global placement by position, as before. After the
+clock tree each chain is ordered again within its own flops: it visits the flops leaf
+by leaf, taking next the leaf with a flop nearest to where the chain stands, and within
+a leaf the nearest flop. A scan connection between flops of one leaf has almost no
+skew and needs no hold buffer. Each chain keeps its ports, its flops and its length,
+so the chains stay balanced.
+
+Power budget
+~~~~~~~~~~~~
+
+From the readings, gating the macro clocks saves each macro's 2.15 mW in its idle
+cycles: about 2.2 mW on the line buffers and 1.2 mW on the tables. The read rule then
+takes the tables from 71% of the cycles to under 5%, about 2.9 mW more. The gates cost
+under 0.1 mW. The part should draw about 50 mW, against 53.4 mW. Each change was judged
+on a routed layout of its own with the workload's activity before the next; the figures
+are in the run record.
+
+Sign-off
+~~~~~~~~
+
+``signoff/cottbus_dpr_low_power.toml`` includes the low-power part's locked limits
+(the compact part's with power on the workload at most 53.4 mW), the low-power
+design description (release 1.3's with the patched RTL files, the same bench, data and
+runs), the part's synthesis and its layout. Its frozen check starts from the compact
+part's routed layout and keeps ports, pins, pin order and outline. A goal holds
+``bench_latency_excess_cycles`` at exactly 31. The project's own checks run on the
+layout with the part's settings, the clock check with the macro gates and macro clock
+pins beside the registers and the slew at each macro clock pin at TT and SS.
