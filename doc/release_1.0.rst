@@ -66,6 +66,9 @@ Figures against the targets
 The block draws 56.3 mW on the workload at TT (estimate). The hand-off views and how
 they were tried are described in the Integration notes.
 
+Every target of the 800 MHz part, with the figures of releases 1.0 to 1.3, is listed in
+Release 1.3, section Targets against measured results.
+
 What is not checked
 -------------------
 

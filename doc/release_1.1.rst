@@ -90,6 +90,9 @@ Figures against the targets
 The block draws 56.4 mW on the workload at TT (estimate), against 56.3 mW for release
 1.0.
 
+Every target of the 800 MHz part, with the figures of releases 1.0 to 1.3, is listed in
+Release 1.3, section Targets against measured results.
+
 Verification of the change
 --------------------------
 

@@ -118,6 +118,188 @@ Figures against the targets
 
 The block draws 56.3 mW on the workload at TT (estimate), 56.4 mW in release 1.2.
 
+Targets against measured results
+--------------------------------
+
+The table gives every target of the 800 MHz part, releases 1.0 to 1.3. Figures are those
+of release 1.3, from the clean-checkout ``make signoff`` of commit cbd0d4c, and
+unchanged in those of commits d2c0b7a and 5cd990c; where release 1.1 (commit 02a9644)
+differs, its figure follows in brackets, and release 1.0's (commit b4d87c9) where it
+differs from both. Release 1.2 (commit 3305e97) has release 1.3's figures except where a
+row names it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - From
+     - Status
+   * - Core clock, SS 0.63 V 100 C, 5% OCV
+     - 1.25 ns, setup uncertainty 35 ps
+     - setup slack +107.3 ps (func SS)
+     - sign-off ``slack``
+     - met
+   * - Hold at FF
+     - uncertainty 8 ps
+     - hold slack +6.9 ps in func and in shift (FF)
+     - sign-off ``slack``
+     - met
+   * - ECO paths
+     - the same clock
+     - worst setup through an ECO cell +307.8 ps (SS), worst hold +20.8 ps (FF)
+     - worst-path report on the ECO's sign-off parasitics
+     - met
+   * - ECO frozen
+     - ports, pins, pin order, outline, placement of release 1.0 kept; no cell moved
+     - 292 cells added (240 of the patch, 52 repair buffers), 0 removed, 0 resized, 0
+       moved; 407 nets rerouted
+     - sign-off ``frozen``, ``goals`` (release 1.1)
+     - met
+   * - Spare cells
+     - every register within 30 um of a cluster holding every kind; release 1.1 kept
+     - release 1.2: 32 clusters, 576 cells (64 flops), 65.3 um2; worst reach 26.8 um;
+       inputs tied, outputs open, no spare on a chain or clock; ``ID[7:0]`` 0x02 from
+       tie cells (0x03 in release 1.3)
+     - own spare check
+     - met
+   * - Spare frozen
+     - ports, pins, pin order, outline, placement, clock tree, M8 and M9 of release 1.1
+       kept
+     - 597 cells added (the map's 605 less 8 open tie cells), 0 removed, 0 resized, 0
+       moved; 213 nets rerouted
+     - sign-off ``frozen``, ``goals``
+     - met
+   * - Revision paths
+     - the same clocks
+     - worst setup +407.6 ps (SS), worst hold +60.4 ps (FF), release 1.2
+     - worst-path report on the spare layout's sign-off parasitics
+     - met
+   * - ECO 2 paths
+     - the same clocks
+     - worst setup through a used spare +352.3 ps (SS), worst hold +58.1 ps (FF)
+     - worst-path report on ECO 2's sign-off parasitics
+     - met
+   * - ECO 2 frozen
+     - metal and vias only: cells, fill, ports, pins, pin order, outline, clock tree, M8
+       and M9 of release 1.2 kept
+     - 0 cells moved or resized; 1 added and 1 removed, the bit-0 revision tie cells
+       whose load appeared and went; 38 nets rerouted; clock tree gains the flag's flop
+       as its one sink
+     - sign-off ``frozen``, ``goals``
+     - met
+   * - Spares after ECO 2
+     - release 1.2's 30 um reach, reported after use
+     - 12 gates and 1 flop used from c02 to c04; kinds unused keep 24.5 to 25.6 um;
+       AOI21, AO22, NOR2, NAND2 and OAI21 now up to 49.0, 48.5, 41.8, 35.0 and 34.5 um
+       from the register port
+     - own spare check (reach report)
+     - reported
+   * - Register clock
+     - core / 2, synchronous
+     - generated clock on the divider's gate, edges 2.5 ns apart from reset
+     - constraints, bench ``reset``
+     - met
+   * - Insertion delay
+     - 350 ps (clk), 420 ps (reg_clk)
+     - 239.9 ps max on clk, 231.5 ps on reg_clk, SS (release 1.2: 239.9, 231.4; 239.8,
+       231.4; 239.7, 231.2)
+     - own clock script
+     - met
+   * - Skew
+     - 80 ps
+     - 25.4 ps (own script, SS; 25.3 in release 1.2); 25.1 ps (sign-off)
+     - own clock script, sign-off ``clocks``
+     - met
+   * - Port registers against mean arrival
+     - 30 ps
+     - 13.1 ps
+     - own clock script
+     - met
+   * - Port budgets
+     - in 500 ps / out 600 ps pixel, 1.1 / 1.2 ns AXI
+     - in the constraints, held by sign-off ``sdc``; hand-off SDC reads alone
+     - sign-off ``sdc``, ``slack``, own hand-off check
+     - met
+   * - Scan
+     - 8 balanced chains, shift at 100 MHz
+     - 8 chains of 935 to 936 flops (chain 7 holds 936 from release 1.3; 929 to 930 in
+       release 1.0); shift simulation of every chain passes on the routed netlist
+     - own scan-shift script
+     - met
+   * - Outline
+     - 2:1 at 54% starting utilization, fixed at RTL freeze
+     - 216.81 x 108.27 um (23,474 um2) at 54.06%; 56.6% routed (56.3%; 56.1%)
+     - floorplan settings and check, sign-off ``goals``, ``placement``
+     - met
+   * - Layers
+     - signals M1 to M7, supply M8 and M9
+     - no signal wire above M7
+     - sign-off ``routing``
+     - met
+   * - Clock wiring
+     - double spacing on the trunk (plan)
+     - 1,124.5 um of trunk on M5 and M6, all at the rule
+     - own clock wire script
+     - met
+   * - Static IR drop
+     - 2% per rail
+     - 1.23% (8.6 mV) worst rail, macros at 3 and 5 mW
+     - sign-off ``ir``
+     - met (estimate: typical-only SRAM views)
+   * - Power
+     -
+     - 56.3 mW on the workload at TT (release 1.2 56.4; 56.4; 56.3)
+     - sign-off ``power``
+     - estimate
+   * - DRC and LVS
+     - kit deck, no class beyond a stock block's
+     - 0 violations; LVS clean
+     - sign-off ``drc``, ``lvs``
+     - met
+   * - Vt mix
+     - no SLVT, RVT at least 30% of logic cells
+     - 0 SLVT, 87.0% RVT, 13.0% LVT of 37,433 logic cells (86.7% of 36,828; 86.6% of
+       36,536)
+     - own Vt script on every netlist
+     - met
+   * - Throughput
+     - at least 1,995 pixels per 1,000 cycles
+     - 2,000
+     - bench ``workload``
+     - met
+   * - Latency
+     - two lines plus at most 40 cycles
+     - two lines plus 31 cycles, every row
+     - bench ``workload``
+     - met
+   * - Verification
+     - bench, coverage 90%, mutants 26 of 30
+     - bench, gate simulation, coverage and mutants pass in all four configurations;
+       releases 1.1 to 1.3: 28 of 30 with the extra benches, 26 of 30 at a release
+       (release 1.0: 28, and 27 at a release), 20 of 20 control; equivalence proves
+       release 1.2 equal to release 1.1's synthesis and release 1.3 equal to ECO 2's
+     - sign-off ``bench``, ``gatesim``, ``coverage``, ``mutants``, ``equiv``
+     - met
+   * - Hand-off views
+     - GDS, LEF, Liberty, netlist, SPEF, SDC
+     - every view of each release built and read back alone; func timing equal to
+       sign-off's; release 1.2 adds the spare map, release 1.3 the list of used spares
+     - own hand-off check
+     - met
+   * - Size
+     - about 50,000 cells (estimate)
+     - 33,122 cells at 17 candidates, the range's top
+     - synthesis
+     - corrected, not padded
+
+Of release 1.3's 37,433 logic cells, 32,549 are RVT (87.0%) and 4,884 LVT (13.0%), with
+no SLVT cell, as in release 1.2, since ECO 2 leaves the cell count unchanged. The spare,
+tie and revision cells are all RVT. Release 1.1 has 31,944 RVT (86.7%) of 36,828 logic
+cells and release 1.0 31,652 RVT (86.6%) of 36,536. Tap and filler cells are counted
+apart.
+
 Verification of the change
 --------------------------
 

@@ -120,6 +120,120 @@ Figures against the targets
      - clean
      - clean
 
+Targets against measured results
+--------------------------------
+
+Figures of the grade, from the clean-checkout ``make signoff`` of commit d2c0b7a, whose
+grade layout is byte for byte that of the development run (Run record of the 900 MHz
+grade) and of the clean-checkout run of commit 5cd990c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - From
+     - Status
+   * - Core clock, SS 0.63 V 100 C, 5% OCV
+     - 1.111 ns, setup uncertainty 35 ps
+     - setup slack +30.2 ps (func SS); release 1.3's layout timed so: -31.7 ps
+     - sign-off ``slack``; distance report
+     - met
+   * - Hold at FF
+     - uncertainty 8 ps
+     - +15.0 ps in func and in shift; hold buffers RVT
+     - sign-off ``slack``
+     - met
+   * - Register clock
+     - core / 2
+     - 450 MHz, edges 2.222 ns apart from reset
+     - constraints, bench ``reset``
+     - met
+   * - Insertion delay
+     - 350 ps (clk), 420 ps (reg_clk)
+     - 239.3 ps on clk, 233.5 ps on reg_clk (SS); mean arrival of clk 214.5 ps at SS,
+       135.0 ps at FF
+     - own clock script, sign-off ``clocks``
+     - met
+   * - Skew
+     - 80 ps
+     - 25.0 ps clk, 6.4 ps reg_clk (SS); 24.7 ps (sign-off)
+     - own clock script, sign-off ``clocks``
+     - met
+   * - Port registers against mean arrival
+     - 30 ps
+     - 8.8 ps
+     - own clock script
+     - met
+   * - Footprint
+     - release 1.3's ports, pins, pin order, outline, M8 and M9
+     - 0 changes each
+     - sign-off ``frozen``
+     - met
+   * - Starting utilization
+     - 54 +- 1% of the fixed core
+     - 54.97%; 57.4% routed
+     - floorplan check, utilization script
+     - met
+   * - Latency
+     - two lines plus 31 cycles, as release 1.3
+     - two lines plus 31 cycles, every row
+     - sign-off ``goals``, bench ``workload``
+     - met
+   * - Static IR drop
+     - 2% per rail
+     - 1.39% VSS (9.8 mV), 1.34% VDD, both at macros (1.79% VDD before clock buffers
+       were kept off row ends); macros at 3.375 and 5.625 mW
+     - sign-off ``ir``
+     - met (estimate)
+   * - Power
+     -
+     - 63.7 mW on the workload at TT
+     - sign-off ``power``
+     - estimate
+   * - Leakage
+     - recovered after closure
+     - standard cells 9.89 uW at TT (13.59 uW before recovery; release 1.3 11.51 uW)
+     - leakage report
+     - reported
+   * - Vt mix
+     - no SLVT, RVT at least 30%
+     - 0 SLVT, 95.6% RVT of 40,109 logic cells (83.5% before recovery)
+     - own Vt script on every netlist
+     - met
+   * - Spare cells
+     - every register within 30 um of a cluster holding every kind; ``ID[7:0]`` 0x03
+     - 34 clusters, 68 flops, worst reach 27.7 um; 0x03
+     - own spare check
+     - met
+   * - DRC and LVS
+     - kit deck
+     - 0 violations; LVS clean
+     - sign-off ``drc``, ``lvs``
+     - met
+   * - Verification
+     - bench, coverage 90%, mutants 26 of 30
+     - release 1.3's bench at 1.111 ns; coverage 100% lines, 99.7% branches; mutants 28
+       of 30 with extra benches, 26 of 30 at a release, 20 of 20 control; equivalence
+       with the grade's synthesis
+     - sign-off
+     - met
+   * - Hand-off views
+     - GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, spare map, IR figures
+     - built from the grade's layout and read back
+     - own hand-off check
+     - met
+   * - Releases 1.0 to 1.3 unchanged
+     - routed DEFs as released
+     - all four equal to ``runs/release_defs.txt``
+     - ``make def-check``
+     - met
+
+Of the grade's 40,109 logic cells, 38,348 are RVT (95.6%) and 1,761 LVT (4.4%), with no
+SLVT cell, after leakage recovery took 4,760 LVT cells back to RVT. The LVT cells left
+are the clock network (1,283), 460 cells of the late paths and 18 tie cells.
+
 Verification
 ------------
 

@@ -128,6 +128,124 @@ Figures against the targets
      - clean
      - clean
 
+Targets against measured results
+--------------------------------
+
+Figures of the compact part, from the clean-checkout ``make signoff`` of commit 5cd990c,
+whose compact layout is byte for byte that of the development run (Run record of the
+compact part).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - From
+     - Status
+   * - Die area
+     - at most 80% of release 1.3's (18,779 um2)
+     - 175.878 x 106.650 um = 18,757 um2 (79.9%, 4,717 um2 saved); core 3,177 sites by
+       379 rows
+     - sign-off ``goals``, floorplan check
+     - met
+   * - Core clock, SS 0.63 V 100 C, 5% OCV
+     - 1.25 ns, setup uncertainty 35 ps
+     - setup slack +30.3 ps (func SS), after leakage recovery to a 25 ps margin (+86.2
+       ps before)
+     - sign-off ``slack``
+     - met
+   * - Hold at FF
+     - uncertainty 8 ps
+     - +5.6 ps in func and in shift; hold buffers RVT, 1,594 (release 1.3 1,958), 66 at
+       SRAM inputs (release 1.3 942)
+     - sign-off ``slack``, hold classes
+     - met
+   * - Macro clocks
+     - SRAM clock pins early, skew over registers and macro pins within 80 ps
+     - 18 to 26 ps ahead of the registers' mean at FF, 34 to 50 ps at SS; skew 65.6 ps
+       with macro pins, 28.9 ps registers alone (SS)
+     - own clock script
+     - met (30 ps at FF aimed at)
+   * - Insertion delay
+     - 350 ps (clk), 420 ps (reg_clk)
+     - 239.6 ps on clk, 241.8 ps on reg_clk (SS); mean arrival of clk 215.9 ps at SS,
+       136.0 ps at FF (sign-off)
+     - own clock script
+     - met
+   * - Port registers against mean arrival
+     - 62.5 ps (sign-off), 30 ps (own)
+     - 13.8 ps
+     - sign-off ``clocks``, own clock script
+     - met
+   * - Footprint
+     - release 1.3's ports and pin order
+     - 0 changes each; pins at 0.864 um (south, east) and 0.288 um (west)
+     - sign-off ``frozen``, hand-off check
+     - met
+   * - Utilization
+     - the outline's own: 68.1 +- 1% at start, at most 74% routed
+     - 68.09% at start, 70.4% routed, 58.2% of the placeable rows
+     - floorplan check, utilization script
+     - met
+   * - Latency
+     - two lines plus 31 cycles, as release 1.3
+     - two lines plus 31 cycles, every row
+     - sign-off ``goals``, bench ``workload``
+     - met
+   * - Static IR drop
+     - 2% per rail
+     - 1.30% VSS (9.1 mV), 1.27% VDD, both at line buffers; SoC keeps 0.70%
+     - sign-off ``ir``
+     - met (estimate)
+   * - Power
+     -
+     - 56.25 mW on the workload at TT (release 1.3 56.35 mW)
+     - sign-off ``power``
+     - estimate
+   * - Leakage
+     - recovered after closure
+     - standard cells 9.36 uW at TT (11.14 uW before recovery; release 1.3 11.51 uW)
+     - leakage report
+     - reported
+   * - Vt mix
+     - no SLVT, RVT at least 30%
+     - 0 SLVT, 95.1% RVT of 36,751 logic cells
+     - own Vt script on every netlist
+     - met
+   * - Spare cells
+     - every register within 30 um of a cluster holding every kind; ``ID[7:0]`` 0x03
+     - 29 clusters, 58 flops, worst reach 27.2 um; 0x03
+     - own spare check
+     - met
+   * - DRC and LVS
+     - kit deck
+     - 0 violations; LVS clean
+     - sign-off ``drc``, ``lvs``
+     - met
+   * - Verification
+     - bench, coverage 90%, mutants 26 of 30
+     - release 1.3's bench; coverage 100% lines, 99.7% branches; mutants 28 of 30 with
+       extra benches, 26 of 30 at a release, 20 of 20 control; equivalence with release
+       1.3's synthesis
+     - sign-off
+     - met
+   * - Hand-off views
+     - GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, spare map, IR figures
+     - built from the compact layout and read back, LEF pins at the stated pitch of each
+       edge
+     - own hand-off check
+     - met
+   * - Releases 1.0 to 1.4 unchanged
+     - routed DEFs as released
+     - all five equal to ``runs/release_defs.txt``
+     - ``make def-check``
+     - met
+
+Of the compact part's 36,751 logic cells, 34,956 are RVT (95.1%) and 1,795 LVT (4.9%),
+with no SLVT cell, after leakage recovery took 2,391 LVT cells back to RVT. The LVT
+cells left are the clock network (1,275), 502 cells of the late paths and 18 tie cells.
+
 Verification
 ------------
 
