@@ -252,3 +252,30 @@ gives each mode.
      - 0
      - 0
      - 12,433 with macros (compact)
+   * - `Low-power part <16_low_power.rst>`_, step: macro clock gates alone, scan in placement order
+     - a8aded0
+     - routed, power 52.87 mW (release 1.5 56.25)
+     - +77.6
+     - 0
+     - func +7.4, shift +7.5
+     - 0
+     - 0
+     - 12,333 with macros
+   * - `Low-power part <16_low_power.rst>`_, step: and the table-read rule, scan in placement order
+     - a8aded0
+     - routed, power 49.87 mW
+     - +63.1
+     - 0
+     - func +10.0, shift +10.0
+     - 0
+     - 0
+     - 12,339 with macros
+   * - `Low-power part <16_low_power.rst>`_, scan order by leaf, release 1.6 candidate
+     - 8f591c9
+     - placed +134.3, global route +70.2, routed +81.3; leakage recovery, spares; power 49.80 mW; all sign-off checks pass
+     - +32.6
+     - 0
+     - func +9.7, shift +9.7
+     - 0
+     - 0
+     - 12,367 with macros; 94.6% RVT after recovery (85.5% before)

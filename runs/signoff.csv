@@ -69,6 +69,20 @@ cottbus_dpr_eco2,setup_slack_ns,0.107295
 cottbus_dpr_eco2,synth_cells,33155
 cottbus_dpr_eco2,timed_endpoints,33720
 cottbus_dpr_eco2,wire_length_um,207097
+cottbus_dpr_low_power,bench_latency_excess_cycles,31
+cottbus_dpr_low_power,bench_pixels_per_kcycle,2000
+cottbus_dpr_low_power,cell_area_um2,6046.87
+cottbus_dpr_low_power,core_area_um2,17555.5
+cottbus_dpr_low_power,die_area_um2,18757.4
+cottbus_dpr_low_power,excepted_endpoints,0
+cottbus_dpr_low_power,exceptions,2
+cottbus_dpr_low_power,hold_slack_ns,0.009706
+cottbus_dpr_low_power,period_ns,1.25
+cottbus_dpr_low_power,power_mw,49.7961
+cottbus_dpr_low_power,setup_slack_ns,0.032611
+cottbus_dpr_low_power,synth_cells,33277
+cottbus_dpr_low_power,timed_endpoints,33750
+cottbus_dpr_low_power,wire_length_um,193058
 cottbus_dpr_spares,bench_latency_excess_cycles,31
 cottbus_dpr_spares,bench_pixels_per_kcycle,2000
 cottbus_dpr_spares,cell_area_um2,6076.65
