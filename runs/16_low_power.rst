@@ -353,7 +353,16 @@ Sign-off
 
 ``signoff run signoff/cottbus_dpr_low_power.toml`` on this layout passed every check
 but ``record``, which asks for the part's first row in ``runs/signoff.csv``; a run with
-``--record`` wrote it. Figures (``func``, ps):
+``--record`` wrote it, and the run with ``--release`` on the same layout passed:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 938 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cottbus_dpr_low_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+At a release the mutants are counted on the design's own bench alone: 26 of 30 (one
+proved equivalent, one set aside), 20 of 20 in control logic. Figures (ps):
 
 .. list-table::
    :header-rows: 1

@@ -279,3 +279,12 @@ gives each mode.
      - 0
      - 0
      - 12,367 with macros; 94.6% RVT after recovery (85.5% before)
+   * - Clean-checkout ``make signoff``, `release 1.6 <../doc/release_1.6.rst>`_
+     - 0a1cbba
+     - SIGNOFF PASS for all seven configurations, DEF record of releases 1.0 to 1.5 equal, own and hand-off checks pass; the low-power part's ``--release`` PASS
+     - +32.6 (low-power), +30.3 (compact), +107.3 (release 1.3)
+     - 0
+     - func +9.7, shift +9.7 (low-power)
+     - 0
+     - 0
+     - 12,367 with macros (low-power)

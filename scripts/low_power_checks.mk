@@ -146,5 +146,5 @@ low-power-step-power:
 	  $(MAKE) --no-print-directory power-readings POWER_DIR=build/signoff/low_power_step_$$step \
 	    READINGS_DEF=build/low_power/step_$$step/layout/final.def \
 	    READINGS_OUT=build/low_power/step_$$step/power_readings.txt > /dev/null || exit 1; \
-	  grep "^total" build/low_power/step_$$step/power_readings.txt | tail -n 1; \
+	  grep -m 1 "^total " build/low_power/step_$$step/power_readings.txt; \
 	done

@@ -14,24 +14,28 @@ its sign-off timing is already flat.
 
 ![routed layout of the low-power part, release 1.6](runs/low_power.png)
 
-*Routed layout of the low-power part, release 1.6 (commit named in its release note):
+*Routed layout of the low-power part, release 1.6 (commit 0a1cbba):
 the seven SRAM macros in pairs along the north edge, each with its clock gate on its
 pin side, pixel inputs on the west edge, pixel outputs on the east edge, clock,
 register port and scan on the south edge.*
 
-**Status: release 1.6 in sign-off.** The low-power part is release 1.3's function at
-the ports at 800 MHz on the compact part's outline, pins and pin order, with each SRAM
-clocked through a gate of its own only when accessed and each shading table read only
-where its address changes. It draws 49.80 mW on the workload at TT, 11.5% below the
-compact part's 56.25 mW. Its layout passes every sign-off check of
-`signoff/cottbus_dpr_low_power.toml`. The RTL and bench are locked at release 1.0, with
-ECOs 1 and 2 as patches in `eco/` and the low-power patches in `low_power/`. No
-sign-off item is pending.
+**Status: signed off, release 1.6** (commit 0a1cbba, tagged `v1.6`). The low-power
+part is release 1.3's function at the ports at 800 MHz on the compact part's outline,
+pins and pin order, with each SRAM clocked through a gate of its own only when accessed
+and each shading table read only where its address changes. It draws 49.80 mW on the
+workload at TT, 11.5% below the compact part's 56.25 mW. A clean-checkout `make
+signoff` of that commit rebuilds releases 1.0 to 1.5 with their routed DEFs equal to the
+record `runs/release_defs.txt`, and ends in SIGNOFF PASS for all seven configurations
+with every own check passing, in 204 minutes. The low-power layout also passes
+`signoff run` with `--release`. The RTL and bench are locked at release 1.0, with ECOs 1
+and 2 as patches in `eco/` and the low-power patches in `low_power/`. No sign-off item is
+pending.
 
 <!-- target table of the latest part -->
 ## Targets of the low-power part (release 1.6)
 
-Figures from the development run in `runs/16_low_power.rst` (flow of commit 8f591c9).
+Figures from the clean-checkout `make signoff` of commit 0a1cbba, whose low-power layout
+is byte for byte that of the development run in `runs/16_low_power.rst`.
 
 | Target | Specification | Measured | From | Status |
 |---|---|---|---|---|
@@ -65,11 +69,10 @@ Figures from the development run in `runs/16_low_power.rst` (flow of commit 8f59
 | 800 MHz part, ECO 2 | 1.3 | cbd0d4c | `signoff/cottbus_dpr_eco2.toml` | [release note](doc/release_1.3.rst), [run record](runs/13_eco2.rst) |
 | 900 MHz grade | 1.4 | d2c0b7a | `signoff/cottbus_dpr_900.toml` | [release note](doc/release_1.4.rst), [run record](runs/14_grade900.rst) |
 | Compact part | 1.5 | 5cd990c | `signoff/cottbus_dpr_compact.toml` | [release note](doc/release_1.5.rst), [run record](runs/15_compact.rst) |
-| Low-power part | 1.6 | pending | `signoff/cottbus_dpr_low_power.toml` | `doc/release_1.6.rst`, `runs/16_low_power.rst` |
+| Low-power part | 1.6 | 0a1cbba | `signoff/cottbus_dpr_low_power.toml` | [release note](doc/release_1.6.rst), [run record](runs/16_low_power.rst) |
 
 Each release is tagged `v1.N`, and its note holds its part's full target table (release
-1.3's for the 800 MHz part). Release 1.6 is in sign-off, so its commit is pending and
-its note is not yet written.
+1.3's for the 800 MHz part).
 
 ## Using the repository
 
