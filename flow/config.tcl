@@ -58,6 +58,10 @@ set macro_channel_min 10.0
 set macro_orientations {}
 set macro_gaps {}
 
+# Macros stacked in columns, each column a list of instance patterns from north to south,
+# in data-flow order, or none for one macro to a column by data-flow rank
+set macro_columns {}
+
 # Starting utilization of the scan netlist in the core, % and band, and the most that the
 # routed layout may fill with macros, %
 set start_utilization {54.0 1.0}
@@ -118,6 +122,10 @@ set macro_clock_skew_limit {}
 # SRAM clock pins driven by a clock gate of their own in the RTL, which takes the macro
 # buffer's place, 1, or by the macro buffer, 0
 set macro_clock_gates 0
+
+# Clock pins of the macro clock gates held in the skew with the registers and macro clock
+# pins, 1, or only reported beside them, 0
+set macro_clock_gate_skew 1
 
 # Scan chains ordered again after the tree by clock leaf, 1, or kept in placement order, 0
 set scan_order_by_leaf 0

@@ -57,6 +57,7 @@ source $tracks_script
 
 # Find the macros and order them by the data flow
 # The shading tables come first, even before odd, then the line buffers by row number.
+# A part that stacks macros in columns names each column's macros from north to south.
 set macros {}
 foreach master $macro_masters {
     foreach cell [get_cells -hierarchical -filter "ref_name == $master" *] {
@@ -67,23 +68,45 @@ foreach master $macro_masters {
         lappend macros $inst
     }
 }
-if {[llength $macros] != 7} {
-    error "expected 7 macros, found [llength $macros]"
-}
-proc macro_rank {inst} {
-    set name [$inst getName]
-    foreach {pattern rank} {*table_even* 0 *table_odd* 1 *row_0* 2 *row_1* 3 *row_2* 4 *row_3* 5 *row_4* 6} {
-        if {[string match $pattern $name]} {
-            return $rank
-        }
+if {[llength $macro_columns] == 0} {
+    if {[llength $macros] != 7} {
+        error "expected 7 macros, found [llength $macros]"
     }
-    error "macro $name has no place in the data flow"
+    proc macro_rank {inst} {
+        set name [$inst getName]
+        foreach {pattern rank} {*table_even* 0 *table_odd* 1 *row_0* 2 *row_1* 3 *row_2* 4 *row_3* 5 *row_4* 6} {
+            if {[string match $pattern $name]} {
+                return $rank
+            }
+        }
+        error "macro $name has no place in the data flow"
+    }
+    set macros [lsort -command {apply {{a b} {expr {[macro_rank $a] - [macro_rank $b]}}}} $macros]
+    set columns [lmap inst $macros {list $inst}]
+} else {
+    set columns {}
+    set placed {}
+    foreach patterns $macro_columns {
+        set column {}
+        foreach pattern $patterns {
+            set found [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] $pattern]
+            if {[llength $found] != 1} {
+                error "macro pattern $pattern matches [llength $found] macros"
+            }
+            lappend column [$block findInst [lindex $found 0]]
+            lappend placed [lindex $found 0]
+        }
+        lappend columns $column
+    }
+    if {[llength [lsort -unique $placed]] != [llength $macros]} {
+        error "the macro columns place [llength [lsort -unique $placed]] of [llength $macros] macros"
+    }
+    set macros [concat {*}$columns]
 }
-set macros [lsort -command {apply {{a b} {expr {[macro_rank $a] - [macro_rank $b]}}}} $macros]
 
 # Work out the channel east of each macro
 # Pins sit on the west edge of the macros, so each macro is mirrored and its channel lies
-# east of it, unless the part sets an orientation and the space east of each macro.
+# east of it, unless the part sets an orientation and the space east of each column.
 set macro_widths 0.0
 foreach inst $macros {
     set macro_widths [expr {$macro_widths + double([[$inst getMaster] getWidth]) / $dbu}]
@@ -96,26 +119,36 @@ if {[llength $macro_orientations] == 0} {
     set macro_orientations [lrepeat [llength $macros] MY]
     set macro_gaps [lrepeat [llength $macros] $channel]
 }
-if {[llength $macro_orientations] != [llength $macros] || [llength $macro_gaps] != [llength $macros]} {
-    error "the part sets [llength $macro_orientations] orientations and [llength $macro_gaps] gaps for [llength $macros] macros"
+if {[llength $macro_orientations] != [llength $columns] || [llength $macro_gaps] != [llength $columns]} {
+    error "the part sets [llength $macro_orientations] orientations and [llength $macro_gaps] gaps for [llength $columns] macro columns"
 }
 
 # Place the macros against the north edge
-# Bottom edges go on the M4 track pitch so that the macro pins land on tracks.
+# Bottom edges go on the M4 track pitch so that the macro pins land on tracks. The macros
+# of a column abut, each under the one before.
 set m4_pitch [expr {double([[$tech findLayer M4] getPitchY]) / $dbu}]
 set x $core_llx
-foreach inst $macros orientation $macro_orientations gap $macro_gaps {
-    set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-    set y [expr {floor(($core_ury - $height) / $m4_pitch) * $m4_pitch}]
+foreach column $columns orientation $macro_orientations gap $macro_gaps {
     set x_snapped [expr {$core_llx + ceil(($x - $core_llx) / $site_width - 1e-6) * $site_width}]
-    if {$x_snapped + $width > $core_urx + 1e-6} {
-        error [format "macro %s ends at %.3f um, east of the core" [$inst getName] [expr {$x_snapped + $width}]]
+    set top $core_ury
+    set column_width 0.0
+    foreach inst $column {
+        set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+        set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+        set y [expr {floor(($top - $height) / $m4_pitch) * $m4_pitch}]
+        if {$x_snapped + $width > $core_urx + 1e-6} {
+            error [format "macro %s ends at %.3f um, east of the core" [$inst getName] [expr {$x_snapped + $width}]]
+        }
+        if {$y < $core_lly} {
+            error [format "macro %s starts at %.3f um, south of the core" [$inst getName] $y]
+        }
+        place_macro -macro_name [$inst getName] -location [list $x_snapped $y] -orientation $orientation -exact
+        $inst setPlacementStatus FIRM
+        puts [format "macro %s at %.3f %.3f %s" [$inst getName] $x_snapped $y $orientation]
+        set top $y
+        set column_width [expr {max($column_width, $width)}]
     }
-    place_macro -macro_name [$inst getName] -location [list $x_snapped $y] -orientation $orientation -exact
-    $inst setPlacementStatus FIRM
-    puts [format "macro %s at %.3f %.3f %s" [$inst getName] $x_snapped $y $orientation]
-    set x [expr {$x_snapped + $width + $gap}]
+    set x [expr {$x_snapped + $column_width + $gap}]
 }
 if {$x > $core_urx + 1e-6} {
     error [format "the space east of the last macro ends at %.3f um, east of the core" $x]

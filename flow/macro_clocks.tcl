@@ -4,7 +4,8 @@
 # the channels. Each macro buffer, or the macro's clock gate where the RTL gates its
 # clock, is moved to the tree net that brings its macro clock pin closest to the
 # registers' mean arrival less the offset at FF, while its arrival at SS keeps the skew
-# over registers, macro clock pins and macro clock gates within the limit. Arrivals are
+# over registers, macro clock pins and, where the part holds them in it, macro clock
+# gates within the limit. Arrivals are
 # read on the placement's wire estimates, where the earliest arrival is the fast
 # corner's and the latest the slow corner's. Wire delay does not scale with the corner,
 # so nearby taps are tried first.
@@ -124,7 +125,7 @@ foreach entry $macro_clocks {
         set fast_offset [expr {$register_fast - [pin_arrival $macro_pin min]}]
         set slow_offset [expr {$register_slow - [pin_arrival $macro_pin max]}]
         set slow_first [pin_arrival $macro_pin max]
-        if {$macro_clock_gates} {
+        if {$macro_clock_gates && $macro_clock_gate_skew} {
             set slow_first [expr {min($slow_first, [pin_arrival $tap_pin max])}]
         }
         set cost [expr {abs($fast_offset - $macro_clock_offset) + 2.0 * max(0.0, $slow_earliest - $slow_first)}]
