@@ -13,6 +13,7 @@ RELEASES = (
     ("1.3", "build/eco2/layout/final.def"),
     ("1.4", "build/grade900/final/final.def"),
     ("1.5", "build/compact/final/final.def"),
+    ("1.6", "build/low_power/final/final.def"),
 )
 
 
