@@ -62,6 +62,9 @@ set macro_gaps {}
 # in data-flow order, or none for one macro to a column by data-flow rank
 set macro_columns {}
 
+# Space between the macros of a column, um
+set macro_column_gap 0.0
+
 # Starting utilization of the scan netlist in the core, % and band, and the most that the
 # routed layout may fill with macros, %
 set start_utilization {54.0 1.0}

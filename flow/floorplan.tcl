@@ -125,7 +125,7 @@ if {[llength $macro_orientations] != [llength $columns] || [llength $macro_gaps]
 
 # Place the macros against the north edge
 # Bottom edges go on the M4 track pitch so that the macro pins land on tracks. The macros
-# of a column abut, each under the one before.
+# of a column stand one under the other, the part's gap apart.
 set m4_pitch [expr {double([[$tech findLayer M4] getPitchY]) / $dbu}]
 set x $core_llx
 foreach column $columns orientation $macro_orientations gap $macro_gaps {
@@ -145,7 +145,7 @@ foreach column $columns orientation $macro_orientations gap $macro_gaps {
         place_macro -macro_name [$inst getName] -location [list $x_snapped $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
         puts [format "macro %s at %.3f %.3f %s" [$inst getName] $x_snapped $y $orientation]
-        set top $y
+        set top [expr {$y - $macro_column_gap}]
         set column_width [expr {max($column_width, $width)}]
     }
     set x [expr {$x_snapped + $column_width + $gap}]
