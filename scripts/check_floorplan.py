@@ -2,6 +2,7 @@
 """Floorplan and scan plan check"""
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -33,9 +34,50 @@ class Report:
             self.failures += 1
 
 
+def list_elements(text):
+    """Return the elements of a braced Tcl list, each inner list as its text."""
+    elements = []
+    depth = 0
+    word = ""
+    for character in text.strip()[1:-1]:
+        if character == "{":
+            depth += 1
+            if depth == 1:
+                continue
+        elif character == "}":
+            depth -= 1
+            if depth == 0:
+                elements.append(word)
+                word = ""
+                continue
+        if depth == 0 and character.isspace():
+            if word:
+                elements.append(word)
+            word = ""
+        else:
+            word += character
+    if word:
+        elements.append(word)
+    return elements
+
+
 def read_settings(path):
     settings = {}
-    for line in Path(path).read_text().splitlines():
+    lines = Path(path).read_text().splitlines()
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        index += 1
+
+        # Gather a braced value that runs on over the following lines
+        opened = re.match(r"\s*set\s+(\w+)\s+(\{.*)$", line)
+        if opened and opened.group(2).count("{") > opened.group(2).count("}"):
+            text = opened.group(2)
+            while text.count("{") > text.count("}") and index < len(lines):
+                text += "\n" + lines[index]
+                index += 1
+            settings[opened.group(1)] = list_elements(text)
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip("{}").split()
@@ -83,6 +125,21 @@ def read_lef_sizes(paths):
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return sizes, macro_pins, sites
+
+
+def read_layer_pitch(paths, layer):
+    """Return the routing pitch of a layer in the LEFs, or None."""
+    for path in paths:
+        inside = False
+        for line in Path(path).read_text().splitlines():
+            words = line.replace(";", " ; ").split()
+            if words[:2] == ["LAYER", layer]:
+                inside = True
+            elif inside and words[:2] == ["END", layer]:
+                inside = False
+            elif inside and words and words[0] == "PITCH" and len(words) > 1:
+                return float(words[-2] if len(words) > 3 and words[-1] == ";" else words[1])
+    return None
 
 
 def read_def(path):
@@ -174,6 +231,8 @@ def make_plan(settings, part, sites):
     plan["channel"] = (numbers(merged, "macro_channel") or [None])[0]
     plan["channel_min"] = (numbers(merged, "macro_channel_min") or [None])[0]
     plan["halo"] = (numbers(merged, "macro_halo") or [0.0])[0]
+    plan["columns"] = [element.split() for element in merged.get("macro_columns", [])]
+    plan["column_gap"] = (numbers(merged, "macro_column_gap") or [0.0])[0]
     utilization = numbers(merged, "start_utilization")
     plan["utilization"] = tuple(utilization) if utilization and len(utilization) == 2 else None
     return plan
@@ -230,7 +289,8 @@ def check_settings(report, settings, plan):
     # Macro plan
     orientations = settings.get("macro_orientations", [])
     gaps = plan["gaps"]
-    count = len(MACRO_ORDER)
+    columns = plan["columns"]
+    count = len(columns) if columns else len(MACRO_ORDER)
     readable = None not in plan["orientations"] and len(plan["orientations"]) == count and gaps is not None \
         and (not orientations or len(gaps) == count) and plan["channel_min"] is not None \
         and (orientations or plan["channel"] is not None)
@@ -238,8 +298,20 @@ def check_settings(report, settings, plan):
         placement = f"orientations {' '.join(orientations)}, gaps {' '.join(settings.get('macro_gaps', []))} um"
     else:
         placement = f"every macro FN with an equal channel of at most {plan['channel']} um"
+    if not columns:
+        report.result("macro plan settings", readable,
+                      f"{placement} for {count} macros, pin-side channels at least {plan['channel_min']} um")
+        return
+
+    # Columns of stacked macros, each named by its instance patterns from north to south
+    patterns = [pattern for column in columns for pattern in column]
+    repeated = sorted({pattern for pattern in patterns if patterns.count(pattern) > 1})
+    readable = readable and all(columns) and not repeated and plan["m4_pitch"] is not None
+    shapes = " ".join("{" + " ".join(column) + "}" for column in columns)
     report.result("macro plan settings", readable,
-                  f"{placement} for {count} macros, pin-side channels at least {plan['channel_min']} um")
+                  f"{placement} for {count} columns of {len(patterns)} macros ({shapes}), {plan['column_gap']:g} um "
+                  f"apart in a column, M4 pitch {plan['m4_pitch']} um, pin-side channels at least {plan['channel_min']} um"
+                  + (f", patterns named twice {repeated}" if repeated else ""))
 
 
 def check_floorplan(report, design, sizes, plan):
@@ -323,6 +395,9 @@ def check_macros(report, design, sizes, macro_pins, plan):
     for name, (master, location) in design["components"].items():
         if master.startswith("fakeram"):
             macros.append((name, master, location))
+    if plan["columns"]:
+        check_columns(report, design, sizes, macro_pins, plan, macros)
+        return
     report.result("macro count", len(macros) == 7, f"{len(macros)} macros")
     if not macros or any(location is None for _, _, location in macros):
         report.result("macro placement", False, "a macro is not placed")
@@ -336,25 +411,10 @@ def check_macros(report, design, sizes, macro_pins, plan):
         boxes.append((x, y, x + width, y + height))
         rank = macro_rank(name)
         planned = plan["orientations"][rank] if rank is not None and rank < len(plan["orientations"]) else None
-        if orientation == planned:
-            detail = f"{orientation}, {ORIENTATION_TEXT.get(orientation, 'as planned')}"
-        else:
-            detail = f"{orientation}, planned {planned} ({ORIENTATION_TEXT.get(planned, 'unknown')})"
-        report.result(f"orientation {name}", orientation == planned, detail)
+        macro_orientation(report, name, orientation, planned)
 
         # Pins on the edge that the planned orientation puts them on
-        shapes = macro_pins.get(master, [])
-        side, spans = pin_edge(x, width, orientation, shapes)
-        wanted = pin_edge(0.0, width, planned, shapes)[0] if planned else None
-        if not spans:
-            detail = "no signal pins found" if not shapes else f"pins not placed in orientation {orientation}"
-        elif wanted == "west":
-            farthest = max(high for _, high in spans) - x
-            detail = f"{len(spans)} signal pin shapes, farthest {farthest:.3f} um from the west edge"
-        else:
-            nearest = min(low for low, _ in spans) - x
-            detail = f"{len(spans)} signal pin shapes, nearest {nearest:.3f} um from the west edge"
-        report.result(f"pins {wanted or 'on one edge'} {name}", side is not None and side == wanted, detail)
+        side = macro_pin_edge(report, name, x, width, orientation, planned, macro_pins.get(master, []))
         report.result(f"north edge {name}", abs(y + height - y1) <= row_height,
                       f"top at {y + height:.3f} um, core top {y1:.3f} um, within {row_height:.3f} um")
         placed.append((x, x + width, name, rank, side))
@@ -399,6 +459,10 @@ def check_macros(report, design, sizes, macro_pins, plan):
                       f"narrowest channel on a macro's pin side {narrowest[0]:.3f} um at {narrowest[1]}, "
                       f"at least {plan['channel_min']:g} um")
 
+    check_keep_outs(report, design, sizes, boxes, halo)
+
+
+def check_keep_outs(report, design, sizes, boxes, halo):
     intruders = []
     for name, (master, location) in design["components"].items():
         if master.startswith("fakeram") or location is None or master not in sizes:
@@ -410,6 +474,154 @@ def check_macros(report, design, sizes, macro_pins, plan):
                 intruders.append(name)
     report.result("keep-outs", not intruders,
                   f"{len(intruders)} cells within {halo} um of a macro {intruders[:5]}")
+
+
+def macro_orientation(report, name, orientation, planned):
+    if orientation == planned:
+        detail = f"{orientation}, {ORIENTATION_TEXT.get(orientation, 'as planned')}"
+    else:
+        detail = f"{orientation}, planned {planned} ({ORIENTATION_TEXT.get(planned, 'unknown')})"
+    report.result(f"orientation {name}", orientation == planned, detail)
+
+
+def macro_pin_edge(report, name, x, width, orientation, planned, shapes):
+    """Report the pins against the edge that the planned orientation puts them on, and return the edge."""
+    side, spans = pin_edge(x, width, orientation, shapes)
+    wanted = pin_edge(0.0, width, planned, shapes)[0] if planned else None
+    if not spans:
+        detail = "no signal pins found" if not shapes else f"pins not placed in orientation {orientation}"
+    elif wanted == "west":
+        farthest = max(high for _, high in spans) - x
+        detail = f"{len(spans)} signal pin shapes, farthest {farthest:.3f} um from the west edge"
+    else:
+        nearest = min(low for low, _ in spans) - x
+        detail = f"{len(spans)} signal pin shapes, nearest {nearest:.3f} um from the west edge"
+    report.result(f"pins {wanted or 'on one edge'} {name}", side is not None and side == wanted, detail)
+    return side
+
+
+def short_name(name):
+    """Return the macro's name without its hierarchy and macro instance."""
+    return name.split(".")[-2] if name.count(".") >= 1 else name
+
+
+def check_columns(report, design, sizes, macro_pins, plan, macros):
+    x0, y0, x1, y1 = core_box(design)
+    halo = plan["halo"] - 0.01
+    columns = plan["columns"]
+    patterns = [pattern for column in columns for pattern in column]
+    report.result("macro count", len(macros) == len(patterns),
+                  f"{len(macros)} macros, {len(patterns)} planned in {len(columns)} columns")
+
+    # Match each pattern to exactly one macro
+    found = {}
+    unmatched = []
+    for pattern in patterns:
+        names = [name for name, _, _ in macros if fnmatch.fnmatchcase(name, pattern)]
+        if len(names) == 1:
+            found[pattern] = names[0]
+        else:
+            unmatched.append(f"{pattern} {len(names)}")
+    spare = sorted(name for name, _, _ in macros if name not in found.values())
+    report.result("macro columns", not unmatched and not spare and len(set(found.values())) == len(patterns),
+                  f"{len(found)} of {len(patterns)} patterns match one macro each"
+                  + (f", matches {unmatched}" if unmatched else "") + (f", in no column {spare[:5]}" if spare else ""))
+    unplaced = [name for name, _, location in macros if location is None]
+    if unplaced:
+        report.result("macro placement", False, f"{len(unplaced)} macros not placed {unplaced[:5]}")
+    if unmatched or spare or unplaced:
+        return
+    if plan["m4_pitch"] is None or plan["site"] is None:
+        report.result("macro stacks", False, "no M4 pitch or site width in the LEFs to hold the stacks to")
+        return
+    pitch = plan["m4_pitch"]
+    site = plan["site"][0]
+    gap = plan["column_gap"]
+    entries = {name: (master, location) for name, master, location in macros}
+
+    # Orientation and pin edge of each macro, one x to a column, each macro under the one before
+    boxes = []
+    spans = []
+    for index, column in enumerate(columns):
+        planned = plan["orientations"][index] if index < len(plan["orientations"]) else None
+        top = y1
+        above = "the core top"
+        space = 0.0
+        xs = set()
+        left, right, sides = None, None, set()
+        for pattern in column:
+            name = found[pattern]
+            master, (x, y, orientation) = entries[name]
+            width, height = sizes[master]
+            if orientation in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            boxes.append((x, y, x + width, y + height))
+            macro_orientation(report, name, orientation, planned)
+            sides.add(macro_pin_edge(report, name, x, width, orientation, planned, macro_pins.get(master, [])))
+            drop = top - (y + height)
+            on_pitch = abs(y / pitch - round(y / pitch)) <= 1e-6
+            planned_space = "abutted" if space == 0.0 else f"{space:g} um under it"
+            report.result(f"stack {name}", space - 1e-6 <= drop < space + pitch - 1e-6 and on_pitch,
+                          f"top at {y + height:.3f} um, {drop:.3f} um under {above} at {top:.3f} um, bottom at "
+                          f"{y:.3f} um {'on' if on_pitch else 'off'} the {pitch:g} um M4 pitch, {planned_space} "
+                          "within one pitch")
+            top, above, space = y, f"the bottom of {short_name(name)}", gap
+            xs.add(round(x * 1000))
+            left = x if left is None else min(left, x)
+            right = x + width if right is None else max(right, x + width)
+        label = " ".join(short_name(found[pattern]) for pattern in column)
+        report.result(f"column x {label}", len(xs) == 1,
+                      " ".join(f"{value / 1000:.3f}" for value in sorted(xs))
+                      + f" um for {len(column)} macro{'s' if len(column) > 1 else ''}, one x planned")
+        spans.append((left, right, index, label, sides))
+
+    # Columns west to east in the listed order, which is the data flow
+    # The macros are read west to east and north to south, so that a macro of a later
+    # column standing west of or above one of an earlier column breaks the order.
+    column_of = {found[pattern]: index for index, column in enumerate(columns) for pattern in column}
+    placed_columns = {}
+    for name in sorted(found.values(), key=lambda name: (entries[name][1][0], -entries[name][1][1])):
+        placed_columns.setdefault(round(entries[name][1][0] * 1000), []).append(name)
+    sequence = [column_of[name] for x in sorted(placed_columns) for name in placed_columns[x]]
+    report.result("column order", sequence == sorted(sequence),
+                  "placed west to east: " + " | ".join(" ".join(short_name(name) for name in placed_columns[x])
+                                                       for x in sorted(placed_columns))
+                  + ", planned " + " | ".join(span[3] for span in spans))
+
+    # Space west of the first column and east of each, against the plan
+    placed = sorted(spans)
+    west = [placed[0][0] - x0] + [right[0] - left[1] for left, right in zip(placed, placed[1:])]
+    east = west[1:] + [x1 - placed[-1][1]]
+    gaps = plan["gaps"] or []
+    if len(gaps) != len(columns):
+        report.result("macro gaps", False, f"{len(gaps)} planned gaps for {len(columns)} columns")
+    else:
+        report.result(f"west edge {placed[0][3]}", abs(west[0]) <= site + 1e-6,
+                      f"west side {west[0]:.3f} um from the core edge, within {site} um")
+        off = []
+        for (_, _, index, label, _), space in zip(placed, east):
+            last = index == len(columns) - 1
+            if space < gaps[index] - site - 1e-6 or (not last and space > gaps[index] + site + 1e-6):
+                off.append(f"{label} {space:.3f}/{gaps[index]:.3f}")
+        planned = " ".join(f"{gap:.3f}".rstrip("0").rstrip(".") for gap in gaps)
+        report.result("macro gaps", not off,
+                      f"space east of each column {' '.join(f'{space:.3f}' for space in east)} um, planned {planned} um "
+                      f"in data-flow order, the last at least, within {site} um" + (f", off {off}" if off else ""))
+
+    # Channel on the pin side of each column
+    if plan["channel_min"] is None:
+        report.result("channels", False, "macro_channel_min is not set")
+    else:
+        channels = []
+        for position, (_, _, _, label, sides) in enumerate(placed):
+            for side in sides:
+                channels.append((east[position] if side == "east" else west[position] if side == "west" else 0.0, label))
+        narrowest = min(channels)
+        report.result("channels", narrowest[0] >= plan["channel_min"] - 1e-6,
+                      f"narrowest channel on a column's pin side {narrowest[0]:.3f} um at {narrowest[1]}, "
+                      f"at least {plan['channel_min']:g} um")
+
+    check_keep_outs(report, design, sizes, boxes, halo)
 
 
 def pin_side(location, die):
@@ -586,7 +798,9 @@ def check_chains(report, design, chains_path, chain_count, spare_flops=None, use
 def main():
     parser = argparse.ArgumentParser(description="Hold the layout to the floorplan and scan plan.")
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--part-settings", help="a part's own settings, whose lines override --settings")
+    parser.add_argument("--part-settings", nargs="+", action="extend",
+                        help="a part's own settings in the order that they are sourced, each file's lines "
+                        "overriding --settings and the files before it")
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--placed-def", required=True)
     parser.add_argument("--chains", required=True)
@@ -596,7 +810,7 @@ def main():
     arguments = parser.parse_args()
 
     report = Report()
-    inputs = [arguments.settings] + ([arguments.part_settings] if arguments.part_settings else [])
+    inputs = [arguments.settings] + (arguments.part_settings or [])
     inputs += [arguments.floorplan_def, arguments.placed_def, arguments.chains] + arguments.lef
     if arguments.used_spares and not arguments.spare_map:
         parser.error("--used-spares needs --spare-map")
@@ -610,10 +824,13 @@ def main():
     settings = read_settings(arguments.settings)
     part = {}
     if arguments.part_settings:
-        print(f"check_floorplan: part settings {arguments.part_settings} over {arguments.settings}", flush=True)
-        part = read_settings(arguments.part_settings)
+        layers = " over ".join(reversed(arguments.part_settings))
+        print(f"check_floorplan: part settings {layers} over {arguments.settings}", flush=True)
+        for path in arguments.part_settings:
+            part.update(read_settings(path))
     sizes, macro_pins, sites = read_lef_sizes(arguments.lef)
     plan = make_plan(settings, part, sites)
+    plan["m4_pitch"] = read_layer_pitch(arguments.lef, "M4") if plan["columns"] else None
     settings.update(part)
 
     check_settings(report, settings, plan)

@@ -8,9 +8,12 @@ CLOCK_CHECK_SPARES ?=
 CLOCK_CHECK_USED ?=
 CLOCK_CHECK_MODES ?=
 CLOCK_CHECK_MACRO_SLEW ?=
+CLOCK_CHECK_GATE_SKEW ?= 1
+CLOCK_CHECK_MACRO_COUNT ?=
 CLOCK_CHECK = python3 scripts/clock_check.py --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) $(if $(CLOCK_CHECK_SPARES),--spare-map $(CLOCK_CHECK_SPARES)) \
 	$(if $(CLOCK_CHECK_USED),--used-spares $(CLOCK_CHECK_USED)) $(foreach mode,$(CLOCK_CHECK_MODES),--mode $(mode)) \
-	$(foreach limit,$(CLOCK_CHECK_MACRO_SLEW),--macro-slew $(limit))
+	$(foreach limit,$(CLOCK_CHECK_MACRO_SLEW),--macro-slew $(limit)) $(if $(filter 0,$(CLOCK_CHECK_GATE_SKEW)),--gates-outside-skew) \
+	$(if $(CLOCK_CHECK_MACRO_COUNT),--macro-count $(CLOCK_CHECK_MACRO_COUNT))
 
 .PHONY: clock-check clock-check-fail utilization utilization-fail
 
@@ -72,11 +75,15 @@ WORST_PATHS_DIR ?= build/worst_paths
 SIGNOFF_PARASITICS ?= build/signoff/cottbus_dpr/parasitics
 WORST_PATHS_THROUGH ?=
 WORST_PATHS_TO ?=
+WORST_PATHS_FROM ?=
+WORST_PATHS_THROUGH_PINS ?=
+WORST_PATHS_ENDPOINTS ?=
 WORST_PATHS_SETUP_COUNT ?= 10
 WORST_PATHS_HOLD_COUNT ?= 5
 WORST_PATHS_SDC_PREFIX ?= constraints/cottbus_dpr_
 WORST_PATHS_FAILING ?=
-WORST_PATHS_ENV = PATHS_THROUGH="$(WORST_PATHS_THROUGH)" PATHS_TO="$(WORST_PATHS_TO)" PLATFORM_TCL=$(or $(PLATFORM_DIR),build/platform)/platform.tcl PATHS_DEF=$(ROUTED_DEF) \
+WORST_PATHS_ENV = PATHS_THROUGH="$(WORST_PATHS_THROUGH)" PATHS_TO="$(WORST_PATHS_TO)" PATHS_FROM="$(WORST_PATHS_FROM)" \
+	PATHS_THROUGH_PINS="$(WORST_PATHS_THROUGH_PINS)" PLATFORM_TCL=$(or $(PLATFORM_DIR),build/platform)/platform.tcl PATHS_DEF=$(ROUTED_DEF) \
 	PATHS_LIBERTY_DIR=$(dir $(SIGNOFF_PARASITICS))liberty
 
 .PHONY: worst-paths
@@ -94,6 +101,7 @@ worst-paths:
 			PATHS_SDC=$(WORST_PATHS_SDC_PREFIX)$$1.sdc PATHS_SPEF=$(SIGNOFF_PARASITICS)/$$2.spef \
 			PATHS_REPORT=$(WORST_PATHS_DIR)/$$1_$$2_$$3.rpt \
 			PATHS_FAILING=$(if $(WORST_PATHS_FAILING),$(WORST_PATHS_DIR)/$$1_$$2_$$3_failing.rpt) \
+			PATHS_ENDPOINTS=$(if $(WORST_PATHS_ENDPOINTS),$(WORST_PATHS_DIR)/$$1_$$2_$$3_endpoints.rpt) \
 			openroad -exit -threads 4 scripts/worst_paths.tcl > $(WORST_PATHS_DIR)/$$1_$$2_$$3.log 2>&1 || \
 			{ tail -n 20 $(WORST_PATHS_DIR)/$$1_$$2_$$3.log; exit 1; }; \
 	done

@@ -199,7 +199,8 @@ def judge(data, limits, label, corner=None):
                   f"max {max(other_gates):7.1f} ps, their registers judged above")
 
         # macro clock pins against the register mean, and the skew over registers, macro
-        # gates and macro clock pins
+        # gates and macro clock pins, or registers and macro clock pins alone where the
+        # gates' clock pins are tree nodes
         macros = data["macros"].get(clock, {})
         untimed = sorted(pin for pin, value in macros.items() if not math.isfinite(value))
         if untimed:
@@ -211,14 +212,24 @@ def judge(data, limits, label, corner=None):
         for pin, value in sorted(macros.items()):
             offset = f", {value - mean:+6.1f} ps from the register mean" if mean is not None else ", no registers"
             print(f"  {clock:8s} macro {pin} {value:7.1f} ps{offset}")
+        outside = limits["gates_outside_skew"]
         arrivals = [(value, pin, "macro") for pin, value in macros.items()]
-        arrivals += [(value, pin, "macro gate") for pin, value in gates.items()]
+        if not outside:
+            arrivals += [(value, pin, "macro gate") for pin, value in gates.items()]
         arrivals += [(value, pin, "register") for pin, value in pins.items()]
         earliest, latest = min(arrivals), max(arrivals)
         skew = latest[0] - earliest[0]
-        gate_words = f", {len(gates)} macro gates" if gates else ""
+        gate_words = f", {len(gates)} macro gates" if gates and not outside else ""
         print(f"  {clock:8s} {len(pins):6d} registers{gate_words} and {len(macros)} macros  min {earliest[0]:7.1f}  "
               f"max {latest[0]:7.1f}  skew {skew:6.1f} ps")
+        if gates and outside:
+            first = min((value, pin) for pin, value in gates.items())
+            leads = [macros[data["gated_macros"][pin] + "/clk"] - value for pin, value in gates.items()
+                     if data["gated_macros"][pin] + "/clk" in macros]
+            lead_words = f", {min(leads):.1f} to {max(leads):.1f} ps ahead of their macro clock pins" if leads else ""
+            print(f"  {clock:8s} {len(gates)} macro gates beside the skew  min {first[0]:7.1f}  "
+                  f"max {max(gates.values()):7.1f} ps, earliest {first[1]} {first[0] - earliest[0]:+.1f} ps from the "
+                  f"earliest register or macro pin{lead_words}")
         if skew > limits["skew"]:
             ends = []
             for word, (value, pin, kind) in (("earliest", earliest), ("latest", latest)):
@@ -226,6 +237,15 @@ def judge(data, limits, label, corner=None):
                 ends.append(f"{word} {kind} {pin} {value:.1f} ps{offset}")
             failed(f"{clock}: skew with the macro clock pins {skew:.1f} ps over {limits['skew']:.0f} ps, " +
                    ", ".join(ends))
+
+    # the planned number of macro clock pins and macro clock gates
+    if limits["macro_count"] is not None:
+        macro_count = sum(len(pins) for pins in data["macros"].values())
+        gate_count = sum(1 for pin, macro in data["gated_macros"].items() if macro != "-")
+        print(f"  {macro_count} macro clock pins and {gate_count} macro clock gates, {limits['macro_count']} of each planned")
+        if macro_count != limits["macro_count"] or gate_count != limits["macro_count"]:
+            failed(f"{macro_count} macro clock pins and {gate_count} macro clock gates where "
+                   f"{limits['macro_count']} of each are planned")
 
     # a clock pin tied low passes only on an unused flop of the spare map
     tied_spares = []
@@ -319,6 +339,11 @@ def main():
                         help="used spares (CSV); a flop of the list is held to its clock like any register")
     parser.add_argument("--report", action="append", default=[],
                         help="MODE_CORNER=FILE: judge a clock report already written, without a session")
+    parser.add_argument("--gates-outside-skew", action="store_true",
+                        help="leave the macro clock gates' clock pins out of the skew over registers and macro "
+                        "clock pins and report their arrivals beside it")
+    parser.add_argument("--macro-count", type=int,
+                        help="number of macro clock pins, and of clock gates that clock a macro, that a report must show")
     parser.add_argument("--free-port", action="append", default=None,
                         help="port whose case analysis is taken off (default scan_en)")
     args = parser.parse_args()
@@ -331,7 +356,7 @@ def main():
         print(f"clock_check: {len(used)} of them used in {args.used_spares.name}, {len(spare_flops)} may have a tied clock")
     limits = {"insertion": dict(INSERTION_LIMITS_PS), "skew": args.skew,
               "port_offset": args.port_offset, "slew": args.slew, "spare_flops": spare_flops,
-              "macro_slew": {}}
+              "macro_slew": {}, "gates_outside_skew": args.gates_outside_skew, "macro_count": args.macro_count}
     for text in args.insertion:
         clock, value = name_value(text, "--insertion")
         limits["insertion"][clock] = float(value)

@@ -11,19 +11,22 @@ READINGS_OPTIONS = --work $(READINGS_WORK) --kit-libs $(READINGS_PLATFORM)/lib/m
 power_readings_run = mkdir -p $(dir $(3)) $(READINGS_WORK) && \
 	python3 scripts/power_readings.py $(1) --def $(2) --out $(3) $(READINGS_OPTIONS) && cat $(3)
 
-.PHONY: power-readings power-readings-compact power-readings-low-power power-readings-bad
+.PHONY: power-readings power-readings-compact power-readings-low-power power-readings-wide power-readings-bad
 
 power-readings:
 	@[ -n "$(POWER_DIR)" ] || { echo "power-readings: give the sign-off power folder as POWER_DIR=DIR"; exit 1; }
 	@[ -n "$(READINGS_DEF)" ] || { echo "power-readings: give the measured layout as READINGS_DEF=FILE"; exit 1; }
 	@$(call power_readings_run,$(POWER_DIR),$(READINGS_DEF),$(READINGS_OUT))
 
-# Readings of release 1.5's and the low-power part's sign-off power reports
+# Readings of release 1.5's, the low-power part's and the wide-stripe part's sign-off power reports
 power-readings-compact:
 	@$(call power_readings_run,$(COMPACT_SIGNOFF),build/compact/final/final.def,build/compact/power_readings.txt)
 
 power-readings-low-power:
 	@$(call power_readings_run,$(LOW_POWER_SIGNOFF),build/low_power/final/final.def,build/low_power/power_readings.txt)
+
+power-readings-wide:
+	@$(call power_readings_run,$(WIDE_SIGNOFF),build/wide/final/final.def,build/wide/power_readings.txt)
 
 # Expect the compact part's instance power to be refused with the even table's row cut to
 # five fields, and with a macro clock buffer renamed out of its class

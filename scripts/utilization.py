@@ -89,20 +89,23 @@ def main():
     bound = parser.add_mutually_exclusive_group(required=True)
     bound.add_argument("--max", type=float, help="highest utilization allowed, percent")
     bound.add_argument("--settings", type=Path, help="layout settings whose routed_utilization_limit is the bound")
-    parser.add_argument("--part-settings", type=Path, help="a part's own settings, whose lines override --settings")
+    parser.add_argument("--part-settings", type=Path, nargs="+", action="extend",
+                        help="a part's own settings in the order that they are sourced, each file's lines "
+                        "overriding --settings and the files before it")
     parser.add_argument("--lef", type=Path, nargs="+", help="LEF files (default: build/platform/lef/*.lef)")
     args = parser.parse_args()
     if args.part_settings and not args.settings:
         parser.error("--part-settings needs --settings")
 
-    # bound from the settings, the part's line first
+    # bound from the settings, the last part file's line first
     source = ""
     if args.settings:
-        for path in (args.settings, args.part_settings):
-            if path and not path.is_file():
+        parts = args.part_settings or []
+        for path in [args.settings] + parts:
+            if not path.is_file():
                 fail(f"no settings file {path}")
-        for path in (args.part_settings, args.settings):
-            words = read_settings(path).get("routed_utilization_limit") if path else None
+        for path in list(reversed(parts)) + [args.settings]:
+            words = read_settings(path).get("routed_utilization_limit")
             if words is None:
                 continue
             if len(words) != 1 or not re.fullmatch(r"\d+(\.\d*)?", words[0]):

@@ -57,8 +57,33 @@ if {[info exists ::env(PATHS_TO)] && $::env(PATHS_TO) ne ""} {
     set through [list -to [get_pins $::env(PATHS_TO)]]
     puts "worst_paths: to the pins $::env(PATHS_TO)"
 }
+# Keep to the paths that start on the named cells, or pass the named pins, where a pattern is given
+# A pattern that matches nothing stops the run, since an empty list would keep every path.
+if {[info exists ::env(PATHS_FROM)] && $::env(PATHS_FROM) ne ""} {
+    set cells [get_cells -quiet $::env(PATHS_FROM)]
+    if {[llength $cells] == 0} {
+        error "worst_paths: no cell matches $::env(PATHS_FROM)"
+    }
+    lappend through -from $cells
+    puts "worst_paths: from the [llength $cells] cells $::env(PATHS_FROM)"
+}
+if {[info exists ::env(PATHS_THROUGH_PINS)] && $::env(PATHS_THROUGH_PINS) ne ""} {
+    set pins [get_pins -quiet $::env(PATHS_THROUGH_PINS)]
+    if {[llength $pins] == 0} {
+        error "worst_paths: no pin matches $::env(PATHS_THROUGH_PINS)"
+    }
+    lappend through -through $pins
+    puts "worst_paths: through the [llength $pins] pins $::env(PATHS_THROUGH_PINS)"
+}
 report_checks -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack {*}$through \
     -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 1 > $::env(PATHS_REPORT)
+
+# List every endpoint of the kept paths where asked
+if {[info exists ::env(PATHS_ENDPOINTS)] && $::env(PATHS_ENDPOINTS) ne ""} {
+    report_checks -path_delay $side -group_path_count 100000 -endpoint_path_count 1 {*}$through \
+        -format end -digits 1 > $::env(PATHS_ENDPOINTS)
+    puts "worst_paths: endpoints in $::env(PATHS_ENDPOINTS)"
+}
 
 # List every failing endpoint where asked
 if {[info exists ::env(PATHS_FAILING)] && $::env(PATHS_FAILING) ne ""} {
