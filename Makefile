@@ -119,7 +119,13 @@ include tools/compact.mk
 include low_power/low_power.mk
 include tools/low_power_bench.mk
 include tools/low_power.mk
+
+# The wide-stripe part (release 1.7): the low-power part for stripes of up to 1,024 columns
+include wide/wide.mk
+include tools/wide_bench.mk
+include tools/wide.mk
 include scripts/low_power_checks.mk
+include scripts/wide_checks.mk
 include scripts/compact_checks.mk
 include scripts/grade900_checks.mk
 include scripts/def_record.mk
@@ -132,7 +138,7 @@ PLACED_DEF := build/layout/3_place.def
 PLACED_NETLIST := build/layout/3_place.v
 SIGNOFF_CONFIG := signoff/cottbus_dpr.toml
 
-.PHONY: ci model-test bench-signoff lock-spares lock-compact lock-low-power early-signoff
+.PHONY: ci model-test bench-signoff lock-spares lock-compact lock-low-power lock-wide early-signoff
 
 ECO1_SIGNOFF_CONFIG := signoff/cottbus_dpr_eco1.toml
 SPARES_SIGNOFF_CONFIG := signoff/cottbus_dpr_spares.toml
@@ -140,22 +146,25 @@ ECO2_SIGNOFF_CONFIG := signoff/cottbus_dpr_eco2.toml
 GRADE900_SIGNOFF_CONFIG := signoff/cottbus_dpr_900.toml
 COMPACT_SIGNOFF_CONFIG := signoff/cottbus_dpr_compact.toml
 LOW_POWER_SIGNOFF_CONFIG := signoff/cottbus_dpr_low_power.toml
+WIDE_SIGNOFF_CONFIG := signoff/cottbus_dpr_wide.toml
 
 ci: model-test bench-signoff bench-signoff-eco1 lock-spares bench-signoff-eco2 lock-grade900 store-check-fault vt-check-bad clock-wires-bad \
 	spare-check-bad clock-check-spares-bad spare-check-used-bad clock-check-used-bad \
 	grade900-design-check grade900-design-check-bad period-literals period-literals-bad ir-figures-bad \
 	lock-compact table-abandon table-abandon-fault hold-classes-bad clock-check-macros-bad \
 	lock-low-power low-power-bench low-power-bench-faults low-power-mutants clock-check-gates-bad \
+	lock-wide wide-bench wide-bench-faults wide-mutants clock-check-wide-bad \
 	layout check-floorplan-bad check-floorplan-outline-bad check-floorplan-spares-bad check-floorplan-used-bad \
 	check-floorplan-compact-bad early-signoff
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) vt-check VT_NETLIST=$(PLACED_DEF)
 	@echo "ci: every check passed"
 
-model-test: eco1-src eco2-src
+model-test: eco1-src eco2-src wide-src
 	python3 -m unittest model/test_model.py
 	cd $(ECO1_SRC) && python3 -m unittest model/test_model.py
 	cd $(ECO2_SRC) && python3 -m unittest model/test_model.py
+	cd $(WIDE_SRC) && python3 -m unittest model/test_model.py
 
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
@@ -189,6 +198,11 @@ lock-compact: eco2-src
 lock-low-power: eco2-src low-power-src
 	signoff run $(LOW_POWER_SIGNOFF_CONFIG) --only lock,design --out build/signoff/ci_lock_low_power
 
+# The wide-stripe part has its own bench, model and RTL, whose bench, coverage and mutants
+# the sign-off judges; CI reads its lock and design description, and its own benches run apart
+lock-wide: wide-src
+	signoff run $(WIDE_SIGNOFF_CONFIG) --only lock,design --out build/signoff/ci_lock_wide
+
 early-signoff: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/ci_early
 
@@ -196,8 +210,9 @@ early-signoff: place
 # project's own checks of what the command does not measure, for release 1.0, for
 # ECO 1 on its routed database (release 1.1), for the spare cells on that (release
 # 1.2), for ECO 2 in metal on the spare layout (release 1.3), for the 900 MHz grade
-# (release 1.4), for the compact part (release 1.5) and for the low-power part (release
-# 1.6). The routed DEFs of releases 1.0 to 1.5 must equal the record. Routing adds
+# (release 1.4), for the compact part (release 1.5), for the low-power part (release
+# 1.6) and for the wide-stripe part (release 1.7). The routed DEFs of releases 1.0 to 1.6
+# must equal the record. Routing adds
 # buffers, so the final utilization is held only loosely here; the starting 54% is held
 # by the floorplan check.
 UTILIZATION_MAX ?= 60
@@ -206,7 +221,8 @@ UTILIZATION_MAX ?= 60
 
 signoff: synth routed check-floorplan own-checks eco1 own-checks-eco1 handoff-eco1 spares own-checks-spares handoff-spares \
 	eco2 own-checks-eco2 handoff-eco2 grade900 own-checks-grade900 handoff-grade900 \
-	compact own-checks-compact handoff-compact low-power own-checks-low-power handoff-low-power
+	compact own-checks-compact handoff-compact low-power own-checks-low-power handoff-low-power \
+	wide own-checks-wide handoff-wide
 	$(MAKE) def-check
 	$(MAKE) def-check-bad
 	signoff run $(SIGNOFF_CONFIG) -j 8
@@ -244,6 +260,14 @@ signoff: synth routed check-floorplan own-checks eco1 own-checks-eco1 handoff-ec
 	$(MAKE) spare-check-low-power-bad
 	$(MAKE) worst-paths-low-power
 	$(MAKE) power-readings-low-power
+	signoff run $(WIDE_SIGNOFF_CONFIG) -j 8
+	$(MAKE) handoff-check-wide
+	$(MAKE) spare-check-wide-bad
+	$(MAKE) check-floorplan-wide-bad
+	$(MAKE) worst-paths-wide
+	$(MAKE) power-readings-wide
+	$(MAKE) wide-bench-netlist
+	$(MAKE) wide-store-check
 
 own-checks: routed
 	$(MAKE) vt-check VT_NETLIST=build/layout/final.def
