@@ -17,7 +17,7 @@ wide-src: $(WIDE_SRC)/applied
 
 $(WIDE_SRC)/inputs.sha256: FORCE eco2-src low-power-src
 	$(call content_stamp,$(ECO2_SRC)/applied $(LOW_POWER_SRC)/applied $(wildcard $(LOW_POWER_SRC)/rtl/*.sv) \
-	  $(wildcard $(ECO2_SRC)/tb/* $(ECO2_SRC)/model/*) $(wildcard $(WIDE_PATCHES)) wide/wide.mk,echo $(WIDE_PATCHES))
+	  $(wildcard $(ECO2_SRC)/tb/*.* $(ECO2_SRC)/model/*.*) $(wildcard $(WIDE_PATCHES)) wide/wide.mk,echo $(WIDE_PATCHES))
 
 $(WIDE_SRC)/applied: $(WIDE_SRC)/inputs.sha256
 	@rm -f $@
