@@ -683,3 +683,106 @@ covers it. The figures come from the low-power part's run record and the sign-of
      - The gate's arrival is reported and held in the skew; the enable paths are timed
        to the gate's clock pin and listed among the worst paths.
      - Worst gate-enable paths at SS in the run record; sign-off ``slack``
+
+Register-file part (not built)
+------------------------------
+
+A derivative was planned with the line buffers in eight two-port register files of the
+kit (``fakeregfile_128x64``, 8.36 x 33.6 um): four row slots instead of five, each of
+an even-pair and an odd-pair bank, the write one cycle after the read, on at most 95%
+of the compact part's die and within the low-power part's 53.4 mW. Its plan was
+reviewed by reading and arithmetic alone against release 1.6's project and the kit's
+views of both memories. The findings showed that it would save at most about 5% of the
+die for at least 9 mW more of the macros' fixed share, so the derivative was withdrawn
+and is not built. The rows stand as the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The drop budget of 2 mW per register file extrapolated the two macro figures of
+       the requirements (3 mW for 256x64, 5 mW for 256x128) along depth, but both are
+       256 words deep and differ only in width. The kit's views give each register-file
+       port the same 1.345 pJ per clock edge as the 256x64, so one access per cycle is
+       3 mW and both ports 6 mW. The fixed share becomes 8 x 3 + 2 x 5 = 34 mW, not 26,
+       and the workload about 59.3 mW against 53.4 mW.
+     - serious
+     - None: the derivative was withdrawn.
+     - Not built
+   * - R2
+     - The register file has 210 signal pins, not 146 (the 64-bit write mask was left
+       out), at 0.144 um pitch on its west edge, twice the 256x64's density. A channel
+       shared by two files would serve 420 pins against 278 in the compact part, whose
+       tightest spot already read 105% of what detailed routing can fill.
+     - serious
+     - None: the derivative was withdrawn.
+     - Not built
+   * - R3
+     - The macro row does not shrink: with 12 um channels it is 168.96 um long against
+       171.52 um. At 17,819 um2 the die is at most 102.8 um tall, and the band under the
+       84 um tables falls from 17.2 to 13.2 um (11.0 um with 13 um channels), below the
+       band at which the compact part's 75% reading missed setup. Stacking the files in
+       two tiers shortens the row, but the area gained stays about 3 to 5%.
+     - serious
+     - None: the derivative was withdrawn.
+     - Not built
+   * - R4
+     - A frame start one beat after a row's first beat reads pair 0 in bank 0 while the
+       delayed write of the old row's pair 0 lands at the same address, so a read and a
+       write of one address share a cycle (the data is not used).
+     - minor
+     - The pending write would have been dropped in the cycle in which a frame's first
+       beat reads.
+     - Not built
+
+Wide-stripe part
+----------------
+
+The plan of the wide-stripe part (release 1.6's function for stripes of up to 1,024
+columns, each line-buffer slot in two 256x64 macros) was reviewed against release
+1.6's project, the compact and low-power parts' plans and reviews and the kit's SRAM
+views, by reading and arithmetic alone, before the part's RTL and flow were written.
+No serious fault was found. The figures come from the wide-stripe part's run record
+and the sign-off of ``signoff/cottbus_dpr_wide.toml`` named in the release note of
+release 1.7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Two of the faults first planned for the benches change no behaviour. A 9-bit
+       pair wired to the 8-bit macro address keeps bits 7:0, which is the planned
+       address (pair 300 gives 44). A half select taken before the capture registers
+       delivers the same words as one after them (pair 255 then 256, with and without
+       a gap), only over a longer path. No bench can refuse either.
+     - minor
+     - The benches' faults are both halves of a slot accessed on every beat (a write
+       at pair 256 also overwrites pair 0 of that row), the half select taken from the
+       next beat's pair, the commit rule left at 512 and ``DEFOCUS_COUNT`` left at 23
+       bits. That the select comes after the capture registers is shown by the worst
+       paths out of the high macros.
+     - Own benches on the part's RTL and netlist (pass) and on each fault (fail):
+       ``make wide-bench wide-bench-netlist wide-bench-faults wide-store-check``;
+       worst paths out of the high macros' read data (``make worst-paths-wide``)
+   * - W2
+     - The single-row figure left out the tables: ten line buffers in pairs take about
+       238 um and the tables' pair 47.6 um more, about 286 um, while no die of
+       25,000 um2 with an aspect of at most 2 is wider than 223.6 um. A single row
+       cannot be placed at all.
+     - minor
+     - Figure corrected. The arrangement read against the stacked slot columns is one
+       that fits: the line buffers in two rows of five in slot order.
+     - Floorplan readings of both arrangements at placement and global route
+       (``make wide-readings``), in the wide-stripe part's run record

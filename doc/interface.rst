@@ -263,7 +263,8 @@ Registers
      - 0x44505203
      - Block identifier (31:8) and version (7:0); 0x44505201 in release 1.0,
        0x44505202 in releases 1.1 and 1.2, 0x44505203 in release 1.3 and in the
-       900 MHz grade (release 1.4), which has release 1.3's function. From release 1.2
+       900 MHz grade (release 1.4), which has release 1.3's function, and
+       0x44505204 in the wide-stripe part (release 1.7, see `Wide-stripe part`_). From release 1.2
        on, bits 7:0 can be changed by a metal-only release (Plan, Spare cells). The
        version names the function, not the part: a later metal-only change on either
        part takes the next number that neither part has used
@@ -606,3 +607,40 @@ In shift mode (``scan_en`` high, ``clk`` at up to 100 MHz) the block's registers
 register. The scan flops' output inverts, so a chain passes an even or odd number of
 inversions as the Plan's scan table gives. ``scan_en`` must be low and stable in
 functional operation.
+
+Wide-stripe part
+----------------
+
+The wide-stripe part (release 1.7) takes stripes of up to 1,024 columns. Its ports,
+streams, markers, errors, register port, shading table, resets and scan are release
+1.6's. The table lists every field and rule that differs. A stripe of 512 columns or
+less behaves exactly as in release 1.6, apart from ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6
+     - Wide-stripe part
+   * - ``WIDTH`` (0x024), ``ACTIVE_WIDTH`` (0x064)
+     - bits 9:0, even, 64 to 512
+     - bits 10:0, even, 64 to 1,024; bits 31:11 read 0
+   * - Commit refused
+     - ``WIDTH`` odd or outside 64 to 512
+     - ``WIDTH`` odd or outside 64 to 1,024; the other rules are unchanged, so
+       ``FIRST_COLUMN`` plus ``WIDTH`` is still at most 8,192
+   * - ``DEFOCUS_COUNT`` (0x06C)
+     - bits 22:0
+     - bits 23:0; bits 31:24 read 0
+   * - ``ID`` (0x000)
+     - 0x44505203
+     - 0x44505204
+   * - Latency
+     - two line periods plus 31 cycles
+     - two line periods plus 31 cycles, where a line is ``WIDTH``/2 beats
+
+A frame has at most 512 x 32,767 = 16,776,704 quads (1,024 columns, 65,534 rows),
+which is above 2\ :sup:`23` and below 2\ :sup:`24`, so ``DEFOCUS_COUNT`` is one bit
+wider and still never wraps or saturates. A row of 1,024 columns makes 32 or 33 reads
+of each half of the shading table, as the low-power part's rule gives, and nothing of
+it is seen at the ports.

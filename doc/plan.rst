@@ -1268,3 +1268,174 @@ part's routed layout and keeps ports, pins, pin order and outline. A goal holds
 ``bench_latency_excess_cycles`` at exactly 31. The project's own checks run on the
 layout with the part's settings, the clock check with the macro gates and macro clock
 pins beside the registers and the slew at each macro clock pin at TT and SS.
+
+Wide-stripe part
+----------------
+
+Every stripe boundary makes the readout DMA read the overlap columns twice and the ISP
+make one more pass (Processing, Stripes). The wide-stripe part takes stripes of up to
+1,024 columns, which halves both at the same 1.6 Gpixel/s. It implements release 1.6's
+function with the wider stripe, each of the five line-buffer row slots in two 256x64
+macros, twelve macros in all, on an outline of its own at the compact part's density
+(die at most 25,000 um2), within 68 mW on the workload at 800 MHz. It changes the RTL,
+the model and the bench as patches of their own and lays the block out again. It ships
+as release 1.7, and releases 1.0 to 1.6 stay as they are.
+
+What stays
+~~~~~~~~~~
+
+Every target of the low-power part stays: ``clk`` at 1.25 ns and ``reg_clk`` at 2.5 ns
+at SS 0.63 V 100 C with 5% OCV, 35 ps setup and 8 ps hold uncertainty, hold met at FF
+in both modes, insertion within 350 ps on ``clk`` and 420 ps on ``reg_clk``, skew
+within 80 ps, the port budgets, 8 balanced scan chains shifted at 100 MHz, signals on
+M1 to M7 and the supply on M8 and M9, static drop within 2% per rail, no SLVT cell and
+at least 30% RVT, release 1.3's ports and pin order. The shading, the disparity search
+and reconstruction are unchanged: the table-read rule covers columns up to 8,191 at
+any stripe width, and the search's state runs along the row whatever its length. The
+macro clock gates with their strong gate cell, the table-read rule, the scan order by
+clock leaf, the leakage recovery and the spare clusters stay as in release 1.6.
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Low-power part (release 1.6)
+     - Wide-stripe part (release 1.7)
+   * - Stripe width
+     - 64 to 512 columns, ``WIDTH`` 9:0
+     - 64 to 1,024 columns, ``WIDTH`` 10:0 (Interface, Wide-stripe part)
+   * - ``DEFOCUS_COUNT``
+     - 23 bits
+     - 24 bits
+   * - ``ID``
+     - 0x44505203
+     - 0x44505204
+   * - Line buffers
+     - five 256x64 macros, one per row slot
+     - ten 256x64 macros, a low and a high one per row slot
+   * - Pair counters, descriptor pair
+     - 8 bits
+     - 9 bits
+   * - Outline
+     - 175.878 x 106.650 um (18,757 um2)
+     - 175.878 x 138.780 um (24,408 um2)
+   * - Macro clock gates in the skew
+     - the gates' clock pins held in the skew
+     - only registers and macro clock pins held, the gates reported beside them
+   * - RTL, model and bench
+     - release 1.3's with the low-power patches
+     - the low-power part's with the patches in ``wide/``
+   * - Flow settings
+     - ``flow/low_power.tcl``, which reads ``flow/compact.tcl``
+     - ``flow/wide.tcl``, which reads ``flow/low_power.tcl``
+   * - Sign-off configuration
+     - ``signoff/cottbus_dpr_low_power.toml``
+     - ``signoff/cottbus_dpr_wide.toml``
+   * - Build folder
+     - ``build/low_power``
+     - ``build/wide``
+
+The package's ``MAX_WIDTH`` is 1,024, and every width follows from it: 512 pairs in a
+9-bit pair, an 11-bit width, a 10-bit pair count, the 8-bit macro address of the
+256-word macros, and a 24-bit count from the 65,534 rows. The tail index stays
+relative to the row's end. A width of 1,024 has bits 9:1 of its pair count at zero,
+as 512 had in release 1.6, so the last-pair and tail compares work in 9 bits.
+
+Two macros per slot
+~~~~~~~~~~~~~~~~~~~
+
+Each slot holds a row in two wrappers, ``u_row_<s>_low`` for pairs 0 to 255 and
+``u_row_<s>_high`` for pairs 256 to 511, both at address pair mod 256. The pair's bit 8
+picks the half. A beat accesses only the macro of its half in each slot, so it still
+makes five accesses, and a row write reaches only one macro. Each macro keeps its own
+clock gate with its sized gate cell. The stage-L+2 capture registers take the outputs
+of all ten wrappers, and the selects that pick a slot's half and put the slots into row
+order are registered with them, one-hot over the ten words, so one AND-OR after the
+capture registers does both. The macro output still reaches its capture flop through
+the wrapper's mux alone. A first version registered the half bit alone and put a
+multiplexer in front of the rotation: that one register drove 320 select inputs, and
+the placement missed setup by 119 ps on the paths into the search.
+
+Table reads at 1,024 columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule is release 1.6's: each table is read on a row's first beat and where the low
+four bits of its own sum are zero, so a 1,024-column row makes 32 reads of a table when
+its first pair lies on that table's 16-pair step and 33 otherwise. The half column is at
+most 4,095, so the rule holds at the sensor's right edge at any width.
+
+Floorplan
+~~~~~~~~~
+
+The twelve macros take 9,831 um2: the tables (16.72 x 84 um) and ten line buffers
+(16.72 x 42 um). One row along the north edge would be about 286 um long, wider than
+any die of 25,000 um2 with an aspect of at most 2 (223.6 um). Each slot's two macros
+therefore stand in one column, the high one over the low one and one halo (1.08 um)
+apart, 85.08 um deep, about the tables' depth. The north row keeps the compact part's
+columns, lengths and channels: the tables' pair about a shared 12 um channel at the
+west end, then slots 0 and 1, and 2 and 3, paired the same way, and slot 4 with its own
+channel at the east end, 171.5 um in all. The core keeps the compact part's 3,177
+sites, and the macros and the scan netlist's 6,030 um2 of cells (flops at their scan
+twin's size) need 22,990 um2 of core at the band's top of 69%, 134.0 um or 497 rows.
+498 rows give a core of 171.558 x 134.460 um at 68.8% starting utilization, a die of
+175.878 x 138.780 um (24,408 um2, aspect 1.27) with the common 2.16 um margins, and a
+band of 49.4 um under the line-buffer columns and 50.5 um under the tables for the datapath,
+the register block and the west pins. A gap of one halo between the two macros of a
+slot gives the pins at the low macro's top edge room: abutted, the router left 7
+shorts and spacing faults on M4 at every seam.
+
+The line buffers in two rows of five in slot order, each slot's halves side by side
+about a shared channel where they can (slot 2 split between the ends of the rows), was
+read against the stacked columns on the same outline at placement and global route.
+Neither reading rules the other out: the stacked columns gave more setup slack at
+placement (+39.6 against +36.2 ps) and a shorter reach from the line buffers to the
+search (214.7 against 219.6 um), the two rows more at global route (+43.8 against
++32.1 ps), a lower tightest spot (107% against 113% of what detailed routing can fill)
+and 1.2 mm less wire, with no overflow in either. The stacked columns were kept, since
+they give every slot the same wiring where the rows split slot 2 between the two ends
+of the band. The figures are in the wide-stripe part's run record.
+
+Pins keep the compact part's sides and release 1.3's order: the 52 pixel inputs on
+the west edge under the tables, now at 0.864 um since the band is 50.5 um tall, the 40
+pixel outputs on the east edge under the line buffers at 0.864 um, and clock, reset,
+register port and scan on the south edge as before.
+
+Clock schedule
+~~~~~~~~~~~~~~
+
+A macro gate's clock pin is a node of the tree, not a sink, so the skew target of
+80 ps at SS and FF applies to the registers and the macro clock pins. The gates' clock
+pins are reported beside them, and their enables are timed by the clock-gating checks
+at SS and FF. Release 1.6 held its gates' clock pins inside the skew, which kept its
+macro pins late and put 972 hold buffers on the SRAM inputs against 66 in release 1.5.
+Here the schedule brings each macro pin as close to 30 ps before the registers' mean at
+FF as the skew over registers and macro pins allows, held within 70 ps at SS on the
+placement, as in the compact part. Each gate stands on its macro's pin side and drives
+the pin alone. The high macros stand 42 um further from the search than the low ones,
+and their read data has about 700 ps to spare at SS, so the extra wire costs nothing
+that binds.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Each beat makes five macro accesses, as in release 1.6, so the macros' clock energy per
+beat stays. The five added macros add the requirements' fixed share (3 mW each) and
+their views' leakage (0.13 mW each), 15.6 mW in all, so the part should draw about
+66 mW on the workload of two 1,024 x 16 frames, against 68 mW. The drop analysis
+carries 40 mW of fixed macro power, 30 mW of it in the line-buffer columns, over the
+M8 and M9 straps at 20 um pitch, and must stay within 2% per rail.
+
+Sign-off
+~~~~~~~~
+
+``signoff/cottbus_dpr_wide.toml`` includes the locked limits of the part (the
+low-power part's with a die of at most 25,000 um2 and at most 68 mW on the workload),
+the part's design description (patched RTL, bench, model data and runs, ``clk`` at
+1.25 ns), its synthesis and its layout. Its frozen check starts from the compact
+part's routed layout and keeps ports and pin order. A goal holds
+``bench_latency_excess_cycles`` at exactly 31. The project's own checks run on the
+layout with the part's settings and twelve macros, the clock check with the macro
+gates reported beside the registers and macro clock pins.

@@ -139,3 +139,24 @@ value is the summed pixel, blended with the filter output where its quad is flag
 
 ``pix_out_data`` of output beat ``q`` of row ``y`` is {``CONF``, ``O(y, 2q+1)``, ``CONF``,
 ``O(y, 2q)``}.
+
+Stripes
+-------
+
+A sensor row wider than the block's stripe is processed as several stripes, each a
+frame of its own with its own ``FIRST_COLUMN``. Outputs near a stripe's sides use the
+edge rules above, so they differ from what a wider stripe would give. Output quad ``q``
+depends on input quads ``q``-12 to ``q``\+11 and on nothing further out: its flag and
+confidence use ``YL`` over the window ``q``-4 to ``q``\+3 and ``YR`` over that window
+shifted by ``d`` = -8 to +8, and reconstruction takes neighbours one quad away on each
+side, which lies inside that range. A quad is therefore exact when 12 quads (24
+columns) of the stripe lie to its left and 11 quads (22 columns) to its right, and two
+neighbouring stripes must overlap by 46 columns, which the readout reads twice.
+
+A stripe of ``W`` columns then gives ``W`` - 46 exact columns, ``W`` - 22 at the
+sensor's left end and ``W`` - 24 at its right end. An 8,192-column sensor needs 18
+stripes of 512 columns (490 + 16 x 466 + 488 >= 8,192), with 17 overlaps or 782
+re-read columns per row (9.5%), and 9 stripes of 1,024 columns (1,002 + 7 x 978 +
+1,000 >= 8,192), with 8 overlaps or 368 re-read columns per row (4.5%). Stripes of up
+to 1,024 columns (the wide-stripe part, release 1.7) therefore halve the ISP's passes
+per frame and cut the re-read columns from 782 to 368 per row.

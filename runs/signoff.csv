@@ -97,3 +97,17 @@ cottbus_dpr_spares,setup_slack_ns,0.107295
 cottbus_dpr_spares,synth_cells,33021
 cottbus_dpr_spares,timed_endpoints,33716
 cottbus_dpr_spares,wire_length_um,206613
+cottbus_dpr_wide,bench_latency_excess_cycles,31
+cottbus_dpr_wide,bench_pixels_per_kcycle,2000
+cottbus_dpr_wide,cell_area_um2,6438.51
+cottbus_dpr_wide,core_area_um2,23067.7
+cottbus_dpr_wide,die_area_um2,24408.3
+cottbus_dpr_wide,excepted_endpoints,0
+cottbus_dpr_wide,exceptions,2
+cottbus_dpr_wide,hold_slack_ns,0.007921
+cottbus_dpr_wide,period_ns,1.25
+cottbus_dpr_wide,power_mw,66.2924
+cottbus_dpr_wide,setup_slack_ns,0.030994
+cottbus_dpr_wide,synth_cells,35020
+cottbus_dpr_wide,timed_endpoints,37138
+cottbus_dpr_wide,wire_length_um,244099
