@@ -1412,8 +1412,9 @@ pins are reported beside them, and their enables are timed by the clock-gating c
 at SS and FF. Release 1.6 held its gates' clock pins inside the skew, which kept its
 macro pins late and put 972 hold buffers on the SRAM inputs against 66 in release 1.5.
 Here the schedule brings each macro pin as close to 30 ps before the registers' mean at
-FF as the skew over registers and macro pins allows, held within 70 ps at SS on the
-placement, as in the compact part. Each gate stands on its macro's pin side and drives
+FF as the skew over registers and macro pins allows, held within 50 ps at SS on the
+placement, since a layout held to 70 ps there, as in the compact part, came out at
+96.1 ps on the routed wires. Each gate stands on its macro's pin side and drives
 the pin alone. The high macros stand 42 um further from the search than the low ones,
 and their read data has about 700 ps to spare at SS, so the extra wire costs nothing
 that binds.

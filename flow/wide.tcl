@@ -35,8 +35,10 @@ set start_utilization {68.0 1.0}
 # Clock tree
 # A macro clock gate's clock pin is a node of the tree, not a sink, so only the registers
 # and the macro clock pins are held in the skew, and the macro pins can be clocked early.
+# A layout held to 70 ps on the placement came out at 96.1 ps over registers and macro
+# pins at SS on the routed wires, so the placement holds it to 50 ps.
 set macro_clock_gate_skew 0
-set macro_clock_skew_limit 70.0
+set macro_clock_skew_limit 50.0
 
 # Spare cells
 set part_spare_settings $root_dir/flow/wide_spares.tcl
