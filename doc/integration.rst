@@ -734,6 +734,163 @@ by release 1.2's rules: every register lies within 28.2 um of a cluster holding 
 kind. None is used. Its revision group reads 0x03, and ``ID`` reads 0x44505203. Of its
 36,949 logic cells, 94.6% are RVT, with no SLVT.
 
+Wide-stripe part
+----------------
+
+Release 1.7 is the wide-stripe part: release 1.6's function for stripes of up to 1,024
+columns at 800 MHz, with release 1.3's ports and the compact part's pin edges and pin
+order, on a die of its own, 175.878 x 138.780 um (24,408 um2). Its outline, macros,
+pins, cells, clock tree and routing are its own, so use its own views, which ``make
+handoff-wide`` writes into ``build/wide/handoff/`` with its spare map. After its
+sign-off, ``make handoff-ir-wide`` adds its IR drop figures. Everything in this document
+applies to the wide-stripe part as to the low-power part unless this section says
+otherwise.
+
+Software
+~~~~~~~~
+
+``ID`` reads 0x44505204. ``WIDTH`` and ``ACTIVE_WIDTH`` have 11 bits and take even
+widths of 64 to 1,024, and ``DEFOCUS_COUNT`` has 24 bits (Interface, Wide-stripe part).
+Software written for release 1.6 runs unchanged on stripes of 512 columns or less. To
+use the wider stripe, program ``WIDTH`` up to 1,024 and let the stripes overlap by 46
+columns (Processing, Stripes): an 8,192-column sensor then takes 9 stripes instead of
+18.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The core spans (2.16, 2.16) to (173.718, 136.620) um, 3,177 sites by 498 rows. The
+twelve macros stand along the north edge in seven columns, 84 to 85.1 um deep, so keep
+the SoC's routing over the block on M8 and M9 as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Master
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_shading.u_table_even.u_macro``
+     - fakeram_256x128
+     - (2.160, 52.608)
+     - MY
+   * - ``u_shading.u_table_odd.u_macro``
+     - fakeram_256x128
+     - (30.888, 52.608)
+     - R0
+   * - ``u_line_buffer.u_row_0_high.u_macro``, ``u_row_0_low``
+     - fakeram_256x64
+     - (49.788, 94.608), (49.788, 51.504)
+     - MY
+   * - ``u_line_buffer.u_row_1_high.u_macro``, ``u_row_1_low``
+     - fakeram_256x64
+     - (78.516, 94.608), (78.516, 51.504)
+     - R0
+   * - ``u_line_buffer.u_row_2_high.u_macro``, ``u_row_2_low``
+     - fakeram_256x64
+     - (97.416, 94.608), (97.416, 51.504)
+     - MY
+   * - ``u_line_buffer.u_row_3_high.u_macro``, ``u_row_3_low``
+     - fakeram_256x64
+     - (126.144, 94.608), (126.144, 51.504)
+     - R0
+   * - ``u_line_buffer.u_row_4_high.u_macro``, ``u_row_4_low``
+     - fakeram_256x64
+     - (145.044, 94.608), (145.044, 51.504)
+     - MY
+
+Each edge keeps release 1.3's pin order. The south edge places the 126 clock, reset,
+register port and scan pins from 4.188 um (``clk``) to 131.196 um as in the compact
+part, the west edge the 52 pixel inputs from 4.188 to 48.252 um at 0.864 um, and the
+east edge the 40 pixel outputs from 9.996 to 43.692 um at 0.864 um. The hand-off's LEF
+gives every pin's place, and its pin order file the order on each edge.
+
+Clocks
+~~~~~~
+
+Drive the clocks as for the low-power part. Each of the twelve macros is clocked
+through a gate of its own that opens only in a cycle that accesses it, and every gate
+opens while ``scan_en`` is high. Balance the SoC's clock to the part's own arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean arrival (ps)
+     - ``reg_clk`` mean arrival (ps)
+     - ``clk`` registers, nominal late arrival (ps)
+     - Timing view's ``clk`` latency, min and max (ps)
+   * - SS
+     - 226.9
+     - 245.7
+     - 219.7 to 259.3
+     - 166.4, 245.7
+   * - TT
+     - 170.6
+     - 184.5
+     - 161.7 to 198.1
+     - 130.2, 189.7
+   * - FF
+     - 139.7
+     - 150.9
+     - 129.5 to 164.4
+     - 106.8, 158.9
+
+The figures are taken as in the table of `Clock latency`_, from the part's sign-off,
+its clock check and its timing views. The macro clock pins come 23.8 to 48.2 ps before
+the registers' mean at SS and 11.8 to 24.9 ps at FF, and the gates' clock pins about
+40 ps before their macro pins at SS; the skew over registers and macro clock pins is
+71.8 ps at SS and 45.7 ps at FF. The port registers lie within 20.9 ps of the mean.
+
+Scan
+~~~~
+
+The part has 8 chains of 1,012 flops each (``build/wide/final/scan_chains.txt``),
+ordered by clock leaf within each chain after the clock tree. Each chain gives out its
+input true, since 1,012 is even. Its 68 spare flops are on no chain.
+
+Supply and power
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Low-power part (release 1.6)
+     - Wide-stripe part (release 1.7)
+   * - Block power on the workload, TT
+     - 49.80 mW (two 512 x 16 frames)
+     - 66.29 mW (two 1,024 x 16 frames)
+   * - Of which the macros' fixed share
+     - 25.0 mW
+     - 40.0 mW
+   * - Standard-cell leakage at TT
+     - 9.57 uW
+     - 9.94 uW
+   * - Macro leakage at TT
+     - 902 uW
+     - 1,547 uW
+   * - Static IR drop inside the block
+     - 1.17% (VSS), 1.18% (VDD)
+     - 1.00% (VSS), 1.21% (VDD)
+
+The supply grid is the low-power part's on the taller outline: M8 and M9 straps 1.6 um
+wide at 20 um pitch, the part's supply pins. The deepest VDD drop is at a leaf clock
+buffer by the east end of the macro row (``clkbuf_leaf_54_clk``, 8.45 mV) and the
+deepest VSS drop in the channel between the first two slot columns (6.98 mV), so the
+SoC's share of the 2% budget is 0.79% (5.5 mV of the 0.7 V supply). The line buffers draw
+their clock energy only in cycles with an input beat, and only in the half of each slot
+that holds the beat's pair, so the power per pixel on a stripe of 512 columns or less is
+that of release 1.6 plus the five added macros' fixed share and leakage.
+
+Spare cells and Vt
+~~~~~~~~~~~~~~~~~~
+
+The wide-stripe part holds 34 clusters (612 spare and tie cells, 68 of them flops),
+placed by release 1.2's rules: every register lies within 26.5 um of a cluster holding
+every kind. None is used. Its revision group reads 0x04, and ``ID`` reads 0x44505204.
+Of its 38,467 logic cells, 95.1% are RVT, with no SLVT.
+
 What was not checked
 --------------------
 

@@ -288,3 +288,48 @@ gives each mode.
      - 0
      - 0
      - 12,367 with macros (low-power)
+   * - `Wide-stripe part <17_wide.rst>`_, reading: stacked slot columns
+     - a7186d5
+     - global route, overflow 0, tightest 113%
+     - +32.1 (placed +39.6)
+     - 0
+     -
+     - 0
+     -
+     -
+   * - `Wide-stripe part <17_wide.rst>`_, reading: two rows of line buffers in slot order
+     - a7186d5
+     - global route, overflow 0, tightest 107%
+     - +43.8 (placed +36.2)
+     -
+     -
+     - 0
+     -
+     -
+   * - `Wide-stripe part <17_wide.rst>`_, run 1: slot macros abutted
+     - 319c1d9 (without the gap)
+     - routed; 7 shorts and spacing faults at the macro seams, extraction refused
+     - +79.1 (global route)
+     - 0
+     -
+     - 0
+     - 7
+     -
+   * - `Wide-stripe part <17_wide.rst>`_, run 2: one halo between the slot macros, skew limit 70 ps
+     - 319c1d9
+     - routed, spares; sign-off passes, own clock check fails (96.1 ps over registers and macro pins at SS)
+     - +26.7
+     - 0
+     - func +10.2
+     - 0
+     - 0
+     -
+   * - `Wide-stripe part <17_wide.rst>`_, run 3: skew limit 50 ps, release 1.7 candidate
+     - a7186d5
+     - routed, leakage recovery, spares; power 66.29 mW; all sign-off and own checks pass
+     - +31.0
+     - 0
+     - func +7.9, shift +8.2
+     - 0
+     - 0
+     - 16,270 with macros; 95.1% RVT after recovery (84.2% before)
