@@ -111,3 +111,17 @@ $(addprefix wide-reading-,$(WIDE_TRIAL_NAMES)): wide-reading-%: wide-synth
 	@{ cat $(WIDE_DIR)/reading_$*/reports/placement_reading.txt; \
 	  grep "GRT-0018\|GRT-9011\|^Total " $(WIDE_DIR)/reading_$*/logs/reading.log; } \
 	  | tee $(WIDE_DIR)/reading_$*/reading.txt
+
+# M4 and M6 congestion maps of both arrangements, after make wide-readings
+.PHONY: wide-congestion-pictures
+wide-congestion-pictures:
+	@for trial in $(WIDE_TRIAL_NAMES); do for layer in M4 M6; do \
+	  folder=$(WIDE_DIR)/reading_$$trial; \
+	  echo "layout: congestion picture $$trial $$layer"; \
+	  PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) LAYOUT_DIR=$(abspath $(WIDE_DIR))/reading_$$trial \
+	    PICTURE_DEF=$(abspath $(WIDE_DIR))/reading_$$trial/3_place.def \
+	    CONGESTION_GRID=$(abspath $(WIDE_DIR))/reading_$$trial/reports/reading_congestion_grid.txt \
+	    PICTURE_FILE=$(abspath $(WIDE_DIR))/reading_$$trial/congestion_$$layer.png CONGESTION_LAYER=$$layer \
+	    CONGESTION_WHOLE_DIE=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture_congestion.tcl \
+	    > $$folder/logs/congestion_$$layer.log 2>&1 || { tail -n 20 $$folder/logs/congestion_$$layer.log; exit 1; }; \
+	done; done
