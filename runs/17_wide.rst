@@ -48,6 +48,15 @@ the other out. The stacked columns were kept, since they give every slot the sam
 wiring, where the rows split slot 2 between the two ends of the band; the routed layout
 below has no overflow and no router violation.
 
+The M4 and M6 congestion maps of both readings (``make wide-congestion-pictures``; the
+M6 maps are ``runs/wide_congestion_stacked.png`` and ``runs/wide_congestion_rows.png``)
+show the 12 um pin channels at about 20 to 60% of their M4 tracks, fullest at their
+mouths on the band, and M6 fullest over the bottom of the middle slot columns just
+above the band, where the wires from the channels cross over the macros; the stacked
+columns' 113% spot lies there. No channel is full over its length, so the channels keep
+the compact part's 12 um. The 1.08 um gap between the macros of a slot carries M4 wires
+too.
+
 Two earlier readings on the same outline are not in ``make``. With the macros of a slot
 abutted and the half select as a multiplexer after a single registered half bit, the
 stacked columns placed at -119.0 ps (the rows at +16.8 ps): that one register drove 320
