@@ -1396,7 +1396,9 @@ search (214.7 against 219.6 um), the two rows more at global route (+43.8 agains
 +32.1 ps), a lower tightest spot (107% against 113% of what detailed routing can fill)
 and 1.2 mm less wire, with no overflow in either. The stacked columns were kept, since
 they give every slot the same wiring where the rows split slot 2 between the two ends
-of the band. The figures are in the wide-stripe part's run record.
+of the band. The congestion maps of both readings show the 12 um pin channels at
+about 20 to 60% of their M4 tracks, fullest at their mouths on the band, so each channel
+keeps the compact part's 12 um. The figures are in the wide-stripe part's run record.
 
 Pins keep the compact part's sides and release 1.3's order: the 52 pixel inputs on
 the west edge under the tables, now at 0.864 um since the band is 50.5 um tall, the 40
