@@ -269,8 +269,14 @@ layout passed too:
 
 ::
 
-    PASS  mutants      2 of 2 items passed, 1134 s
-    SIGNOFF PASS cottbus_dpr_wide: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  mutants      2 of 2 items passed, 881 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cottbus_dpr_wide: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+At a release the mutants are counted on the design's own bench alone: 27 of 30, all of
+control logic. The third survivor there, ``u_disparity.result_disparity[3]`` stuck at 0
+while the pipeline holds, is refused by the extra benches (the store probe compares
+every stored disparity field), which the count at a release leaves out.
 
 Figures (ps):
 
@@ -304,7 +310,7 @@ register is clocked 259.3 ps after ``clk`` at SS (limit 350 ps), the latest ``re
 register 258.1 ps (limit 420 ps). Register skew 38.7 ps, port registers within 20.9 ps
 of their mean, clock slew at most 30.1 ps. The latest-register figures come from the own
 clock check. Coverage 100% of lines and 99.7% of branches.
-Mutants 28 of 30, 27 of 30 on the design's own bench alone, 20 of 20 in control logic.
+Mutants 28 of 30 with every bench, all in control logic.
 
 The two survivors cannot change a defined port value:
 
