@@ -1385,7 +1385,7 @@ twin's size) need 22,990 um2 of core at the band's top of 69%, 134.0 um or 497 r
 band of 49.4 um under the line-buffer columns and 50.5 um under the tables for the datapath,
 the register block and the west pins. A gap of one halo between the two macros of a
 slot gives the pins at the low macro's top edge room: abutted, the router left 7
-shorts and spacing faults on M4 at every seam.
+shorts and spacing faults on M4 at the seams.
 
 The line buffers in two rows of five in slot order, each slot's halves side by side
 about a shared channel where they can (slot 2 split between the ends of the rows), was
