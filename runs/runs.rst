@@ -333,3 +333,12 @@ gives each mode.
      - 0
      - 0
      - 16,270 with macros; 95.1% RVT after recovery (84.2% before)
+   * - Clean-checkout ``make signoff``, `release 1.7 <../doc/release_1.7.rst>`_
+     - a7186d5
+     - SIGNOFF PASS for all eight configurations, DEF record of releases 1.0 to 1.6 equal, own and hand-off checks pass; the wide-stripe part's ``--release`` PASS
+     - +31.0 (wide-stripe), +32.6 (low-power)
+     - 0
+     - func +7.9, shift +8.2 (wide-stripe)
+     - 0
+     - 0
+     - 16,270 with macros (wide-stripe)
