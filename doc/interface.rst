@@ -11,7 +11,10 @@ Ports
 
 Every port is sampled or driven at the rising edge of ``clk``, except the register
 port, which works on ``reg_clk`` (``clk`` divided by two inside the block, see
-`Register clock`_).
+`Register clock`_). Cycle ``n`` of ``clk`` ends at rising edge ``n``, and every edge of
+``reg_clk`` is also an edge of ``clk`` and has its number. A beat in cycle ``n`` is on
+the pins in that cycle and is sampled at edge ``n``. The block registers its input
+pins, so it acts on that beat in cycle ``n`` + 1.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +160,10 @@ on its own. If the next row starts earlier, its beats take over from the padding
 a gap inside that row holds the pipeline again. At one beat per cycle in, the output
 also carries one beat per cycle, which is two pixels per cycle.
 
+With or without gaps, output beat ``q`` of row ``y`` is on the pins three cycles after
+the 28th beat, counting input, padding and flush beats, that follows beat ``q`` of row
+``y``\+2 (an internal row for the last two output rows).
+
 Frame flush
 ~~~~~~~~~~~
 
@@ -166,8 +173,8 @@ and ``HEIGHT``-1. The first internal row starts one measured line period after t
 first beat of the last input row, and the second one line period after the first.
 The measured line period is the number of cycles from the first beat of row
 ``HEIGHT``-2 to the first beat of row ``HEIGHT``-1, and saturates at 65,535 cycles.
-Internal rows run at one beat per cycle. If the last input row ends more than one
-measured line period after its first beat, the first internal row starts in the cycle
+Internal rows run at one beat per cycle. If the last input row ends one measured
+line period or more after its first beat, the first internal row starts in the cycle
 after the ``pix_in_eof`` beat. The flush ends with the output beat that carries
 ``pix_out_eof``. Clearing ``ENABLE`` during the flush does not stop it.
 
@@ -183,15 +190,20 @@ Enable and frame start
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A beat with ``pix_in_sof`` starts a frame only while ``CONTROL.ENABLE`` is 1. The frame
-takes the committed register set (see `Staging and commit`_) in the same cycle. While
-``ENABLE`` is 0, every input beat is ignored and no error is set. Clearing ``ENABLE``
-during a frame abandons it (see `Abandoned frames`_) without an error.
+takes the committed register set (see `Staging and commit`_) at the end of the cycle
+after that beat. While ``ENABLE`` is 0, every input beat is ignored and no error is
+set. Clearing ``ENABLE`` during a frame abandons it (see `Abandoned frames`_) without
+an error. A write to ``CONTROL`` acts from the beat in the first cycle of its B
+response on.
 
 Errors
 ~~~~~~
 
-The sticky bits of the ``ERROR`` register record the following events while ``ENABLE`` is 1. Each is set in
-the cycle of the event and stays set until software clears it.
+The sticky bits of the ``ERROR`` register record the following events while
+``ENABLE`` is 1. Each is set at the end of the cycle after the one in which its beat is
+on the pins, and stays set until software clears it. A write clears its bits before its
+B response. Where a clear and a new event of a bit meet at one ``clk`` edge, the bit
+stays set.
 
 .. list-table::
    :header-rows: 1
@@ -220,24 +232,27 @@ is 0 no error is set.
 Abandoned frames
 ~~~~~~~~~~~~~~~~
 
-A frame is abandoned by a marker error, or by clearing ``ENABLE``. The block then
-sends no further output beat of that frame, and no frame flush runs. The frame no
-longer counts as active for table access (see `Shading table access`_) once its last
-beat has left the table stage, two cycles at most. The input is ignored until the next
-beat with ``pix_in_sof``, which starts a new frame. Output beats of an abandoned frame
+A frame is abandoned by a marker error, or by clearing ``ENABLE``. From the second
+cycle after the beat that abandons it, the block sends no output beat of that frame,
+and no frame flush runs. For a write that clears ``ENABLE``, the cycle of that beat is
+the first cycle of the B response, whether or not a beat is on the pins then. The
+frame stops counting as active for table access when ``STATUS.FRAME_ACTIVE`` falls
+(see `Registers`_). The input is ignored until the next beat with ``pix_in_sof``, which
+starts a new frame. Output beats of an abandoned frame
 that were already sent are not withdrawn; the frame has no ``pix_out_eof``.
 
 Register port
 -------------
 
 The register port is an AXI4-Lite subordinate with 32-bit data and a 12-bit byte
-address. It serves one transfer at a time. When a write (``axi_awvalid`` and
-``axi_wvalid`` both high) and a read (``axi_arvalid``) are pending in the same
-``reg_clk`` cycle, the write is served first and the read after it, so the read
-returns the written value. The address and data of a write are accepted together, in
-the cycle in which both valids are high. A response waits for ``axi_bready`` or
-``axi_rready`` as AXI requires. A response is OKAY unless the table below says
-otherwise.
+address. It serves one transfer at a time. The port chooses its next transfer at the
+first ``reg_clk`` edge at which it is idle: the write if ``axi_awvalid`` and
+``axi_wvalid`` are both high there, else the read. The address and data of a write are
+accepted together, in the cycle in which both valids are high. A read is accepted at
+the ``reg_clk`` edge ``A`` at which ``axi_arvalid`` and ``axi_arready`` are high, and
+returns the value that the register holds in cycle ``A`` + 2. A response waits for
+``axi_bready`` or ``axi_rready`` as AXI requires. A response is OKAY unless the table
+below says otherwise.
 
 An address that no register decodes returns SLVERR: a read gives 0 and a write changes
 nothing. A write to a read-only register is ignored and returns OKAY. A write to a
@@ -298,7 +313,8 @@ Registers
      - RO
      - 15:0
      - 0
-     - Frames started since reset, wrapping
+     - Frames started since reset, wrapping. A frame counts at the end of the cycle
+       after its ``pix_in_sof`` beat
    * - 0x020
      - ``FIRST_COLUMN``
      - RW, staged
@@ -379,14 +395,14 @@ Registers
      - Quads flagged as defocused in the last completed frame (from release 1.1, see
        `Defocused-quad count`_)
 
-Read-only and unused bits read as 0. Staged registers read back the staged value.
+Read-only and unused bits, and write-only registers, read as 0. Staged registers read
+back the staged value.
 
 ``STATUS.FRAME_ACTIVE`` rises within two cycles after a frame's first beat is on the
-pins, and falls once the frame's last beat has left the table stage, or once the frame
-is abandoned and its last beat has left that stage. ``STATUS.FLUSH_ACTIVE`` rises
-within two cycles after the ``pix_in_eof`` beat is on the pins and falls in the cycle
-after ``pix_out_eof``. A read of ``STATUS`` takes a few ``reg_clk`` cycles, so software
-sees both with that delay.
+pins. It falls at the end of the fourth cycle after the frame's last beat, or of the
+third cycle after the beat that abandons it. ``STATUS.FLUSH_ACTIVE`` rises within two
+cycles after the ``pix_in_eof`` beat is on the pins and falls in the cycle after
+``pix_out_eof``.
 
 Defocused-quad count
 ~~~~~~~~~~~~~~~~~~~~
@@ -443,10 +459,10 @@ firmware can tell a new count from an old one. Two frames can give the same coun
   and ``DEFOCUS_COUNT`` holds the later count. The earlier count is lost, and no bit
   records the loss, so firmware must read ``DEFOCUS_COUNT`` once a frame.
 
-The flag lives in the ``clk`` domain beside ``DEFOCUS_COUNT``. A read is accepted at a
-``reg_clk`` edge ``A`` and samples the register at ``A`` + 2 ``clk`` cycles, and the
-clear acts at both ``clk`` edges of the ``reg_clk`` cycle in between. A frame whose
-``E`` falls on either of those edges therefore wins over the clear. The outcome of a
+The flag lives in the ``clk`` domain beside ``DEFOCUS_COUNT``. A read accepted at
+``reg_clk`` edge ``A`` returns the value of cycle ``A`` + 2 (see `Register port`_), and
+its clear acts at edges ``A`` + 1 and ``A`` + 2. A frame whose ``E`` falls on either of
+those edges therefore wins over the clear. The outcome of a
 read accepted ``k`` ``clk`` cycles after ``E`` (``A`` = ``E`` + ``k``) is the same on
 both phases of ``reg_clk``:
 
@@ -486,9 +502,9 @@ The geometry (``FIRST_COLUMN``, ``WIDTH``, ``HEIGHT``), the thresholds
 only the staged copy. Writing 1 to ``COMMIT`` checks the staged set and, if it is
 legal, copies it into the committed set and sets ``COMMIT_PENDING``. The next frame
 start copies the committed set into the active set, which the datapath uses, and
-clears ``COMMIT_PENDING``, both in the cycle of the ``pix_in_sof`` beat. A frame start
-with ``COMMIT_PENDING`` clear keeps the active set. Staged writes after a commit
-change nothing that the next frame uses, until they are committed.
+clears ``COMMIT_PENDING``, both at the end of the cycle after the ``pix_in_sof``
+beat. A frame start with ``COMMIT_PENDING`` clear keeps the active set. Staged writes
+after a commit change nothing that the next frame uses, until they are committed.
 
 A commit is refused with SLVERR, and changes nothing, if ``FIRST_COLUMN`` is odd,
 ``WIDTH`` is odd or outside 64 to 512, ``HEIGHT`` is odd or below 4,
@@ -498,10 +514,10 @@ Where a commit and a frame start meet:
 
 * A commit whose B response was sent before the ``pix_in_sof`` beat's cycle is taken
   by that frame.
-* A commit that takes effect in the same ``clk`` cycle as the ``pix_in_sof`` beat is
-  not taken by that frame; the frame takes the set that was committed before, if any,
-  and the new commit stays pending for the next frame.
-* A commit after that cycle is pending for the next frame.
+* A commit that takes effect at the same ``clk`` edge as that copy is not taken by
+  that frame. The frame takes the set that was committed before, if any, and the new
+  commit stays pending for the next frame.
+* A commit after that edge is pending for the next frame.
 
 Because the commit takes effect in the core clock domain one or two ``clk`` cycles
 before its B response, software must not rely on which frame takes a commit sent
@@ -518,12 +534,15 @@ The shading table has 512 points. Point ``k`` holds eight 16-bit gain fields; fi
 Writing ``TABLE_COMMAND`` with ``WRITE`` set stores ``TABLE_DATA0`` to ``TABLE_DATA3``
 into point ``TABLE_POINT``. Writing it with ``READ`` set loads the point into
 ``TABLE_DATA0`` to ``TABLE_DATA3``. The B response is sent once the access has
-completed, so a read of ``TABLE_DATA`` after it returns the point. Both bits set
-returns SLVERR and does nothing; neither set does nothing and returns OKAY.
+completed, so a read of ``TABLE_DATA`` after it returns the point. A write with
+``axi_wstrb[0]`` low or with neither bit set is no command and returns OKAY, also
+during a frame. Otherwise, both bits set returns SLVERR and does nothing.
 
-A table command while ``STATUS.FRAME_ACTIVE`` is 1, or one that meets a frame start
-in the same ``clk`` cycle, returns SLVERR and changes neither the table nor
-``TABLE_DATA``. It is executed once, whatever the phase of ``reg_clk``.
+A table command accepted at ``reg_clk`` edge ``A`` is executed in cycle ``A`` + 3, one
+cycle after the one whose value a read accepted at ``A`` returns. It returns SLVERR,
+and changes neither the table nor ``TABLE_DATA``, if ``FRAME_ACTIVE`` is 1 in that
+cycle or the ``pix_in_sof`` beat of a starting frame is in cycle ``A`` + 2. It is
+executed once, whatever the phase of ``reg_clk``.
 Padding and flush beats never read the table, so table access during a frame flush
 succeeds. The table contents are undefined after power-up and kept through reset.
 
