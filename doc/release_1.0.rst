@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Cottbus-DPR is commit b4d87c9, tagged ``v1.0``. It is the routed block
+Release 1.0 of Cottbus-DPR is commit b4d87c9. It is the routed block
 at 800 MHz in ASAP7 with the RVT and LVT libraries only, with the views that chip
 integration needs. Later commits change documents only.
 

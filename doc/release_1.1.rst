@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 of Cottbus-DPR is commit 02a9644, tagged ``v1.1``. It is release 1.0
+Release 1.1 of Cottbus-DPR is commit 02a9644. It is release 1.0
 with ECO 1: the read-only register ``DEFOCUS_COUNT`` at 0x06C, which gives the number
 of quads flagged as defocused in the last completed frame, and identifier 0x44505202
 (Interface document, Defocused-quad count). The change was made on the routed database

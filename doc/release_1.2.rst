@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 of Cottbus-DPR is commit 3305e97, tagged ``v1.2``. It is release 1.1
+Release 1.2 of Cottbus-DPR is commit 3305e97. It is release 1.1
 with spare cells in the base layers and a version byte of ``ID`` that a metal-only
 change can set, so that the next functional change can be made in the metal layers
 alone (Plan, Spare cells). The function is release 1.1's and ``ID`` still reads

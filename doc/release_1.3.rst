@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 of Cottbus-DPR is commit cbd0d4c, tagged ``v1.3``. It is release 1.2 with
+Release 1.3 of Cottbus-DPR is commit cbd0d4c. It is release 1.2 with
 ECO 2: ``STATUS`` bit 3 ``COUNT_READY`` tells autofocus firmware that
 ``DEFOCUS_COUNT`` holds a count that no read has returned (Interface, Count ready), and
 ``ID`` reads 0x44505203. The change was made in the metal and via layers alone, from

@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Release 1.4 of Cottbus-DPR is commit d2c0b7a, tagged ``v1.4``. It is the 900 MHz
+Release 1.4 of Cottbus-DPR is commit d2c0b7a. It is the 900 MHz
 grade: release 1.3's function (RTL, bench and model with ECO 1's and ECO 2's patches)
 synthesized, placed, clocked and routed again for a 900 MHz ``clk`` and a 450 MHz
 register port, on release 1.3's outline, ports, pins, pin order and M8 and M9 supply

@@ -1,7 +1,7 @@
 Release 1.5
 ===========
 
-Release 1.5 of Cottbus-DPR is commit 5cd990c, tagged ``v1.5``. It is the compact
+Release 1.5 of Cottbus-DPR is commit 5cd990c. It is the compact
 part: release 1.3's function (RTL, bench and model with ECO 1's and ECO 2's patches)
 and release 1.3's synthesis, placed, clocked and routed again at 800 MHz on a die of
 175.878 x 106.650 um, 18,757 um2 or 79.9% of release 1.3's 23,474 um2, with release

@@ -1,7 +1,7 @@
 Release 1.6
 ===========
 
-Release 1.6 of Cottbus-DPR is commit 0a1cbba, tagged ``v1.6``. It is the
+Release 1.6 of Cottbus-DPR is commit 0a1cbba. It is the
 low-power part: release 1.3's function at the ports, at 800 MHz, on the compact part's
 outline (175.878 x 106.650 um), pins, pin order and macro row, drawing 49.80 mW on the
 workload at TT where release 1.5 draws 56.25 mW. It clocks each SRAM macro through a

@@ -1,7 +1,7 @@
 Release 1.7
 ===========
 
-Release 1.7 of Cottbus-DPR is commit a7186d5, tagged ``v1.7``. It is the wide-stripe
+Release 1.7 of Cottbus-DPR is commit a7186d5. It is the wide-stripe
 part: release 1.6's function for stripes of up to 1,024 columns, at 800 MHz, with each
 of the five line-buffer row slots in two 256x64 macros (twelve macros in all), on a die
 of its own, 175.878 x 138.780 um (24,408 um2), drawing 66.29 mW on the workload at TT

@@ -20,7 +20,7 @@ tables and five line-buffer slot columns along the north edge, each slot's high 
 over its low one, pixel inputs on the west edge, pixel outputs on the east edge,
 clock, register port and scan on the south edge.*
 
-**Status: signed off, release 1.7** (commit a7186d5, tagged `v1.7`). The wide-stripe
+**Status: signed off, release 1.7** (commit a7186d5). The wide-stripe
 part is release 1.6's function for stripes of up to 1,024 columns at 800 MHz, with each
 line-buffer row slot in two 256x64 macros, on a die of 24,408 um2 (limit 25,000 um2),
 drawing 66.29 mW on the workload at TT (limit 68 mW). A clean-checkout `make signoff`
@@ -73,8 +73,8 @@ routed DEF the clean-checkout `make signoff` of that commit rebuilt byte for byt
 | Low-power part | 1.6 | 0a1cbba | `signoff/cottbus_dpr_low_power.toml` | [release note](doc/release_1.6.rst), [run record](runs/16_low_power.rst) |
 | Wide-stripe part | 1.7 | a7186d5 | `signoff/cottbus_dpr_wide.toml` | [release note](doc/release_1.7.rst), [run record](runs/17_wide.rst) |
 
-Each release is tagged `v1.N`, and its note holds its part's full target table (release
-1.3's for the 800 MHz part).
+Each release is named by its commit, and its note holds its part's full target table
+(release 1.3's for the 800 MHz part).
 
 ## Using the repository
 
