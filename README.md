@@ -29,7 +29,9 @@ of that commit rebuilds releases 1.0 to 1.6 with their routed DEFs equal to the 
 every own check passing, in 223 minutes. The wide-stripe layout also passes
 `signoff run` with `--release`. The RTL and bench are locked at release 1.0, with ECOs 1
 and 2 as patches in `eco/`, the low-power patches in `low_power/` and the wide-stripe
-patches in `wide/`. No sign-off item is pending.
+patches in `wide/`. No sign-off item is pending. `signoff/cottbus_dpr_column.limits.toml`
+holds the specification's limits for a column part (a tall slot 124.2 um wide); that part
+is not built, and no configuration reads the file.
 
 <!-- target table of the latest part -->
 ## Targets of the wide-stripe part (release 1.7)
