@@ -400,9 +400,10 @@ back the staged value.
 
 ``STATUS.FRAME_ACTIVE`` rises within two cycles after a frame's first beat is on the
 pins. It falls at the end of the fourth cycle after the frame's last beat, or of the
-third cycle after the beat that abandons it. ``STATUS.FLUSH_ACTIVE`` rises within two
-cycles after the ``pix_in_eof`` beat is on the pins and falls in the cycle after
-``pix_out_eof``.
+third cycle after the beat that abandons it. A frame whose first beat abandons it
+(``pix_in_sof`` with ``pix_in_eol`` or ``pix_in_eof``) does not raise it.
+``STATUS.FLUSH_ACTIVE`` rises within two cycles after the ``pix_in_eof`` beat is on the
+pins and falls in the cycle after ``pix_out_eof``.
 
 Defocused-quad count
 ~~~~~~~~~~~~~~~~~~~~
